@@ -59,3 +59,9 @@ export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
+
+# REPAIR
+# repair_design aims this many percent under the Liberty slew limit (320 ps).
+# With no margin, 24 pins of one high-fanout sorter net ended 10% over the
+# limit once the routed wires were extracted (run r09).
+export SLEW_MARGIN = 20

@@ -26,7 +26,9 @@ step() {
 step build make final NUM_CORES="$CORES"
 
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/phlox_sed.toml -j "$CORES" --out build/signoff/phlox_sed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+step signoff signoff run signoff/phlox_sed.toml -j "$CORES" --out build/signoff/phlox_sed ${SIGNOFF_ARGS:-}
 
 # OWN CHECKS ON THE FINAL LAYOUT
 step clock make clock-report CLOCK_DB=build/flow/6_final.odb

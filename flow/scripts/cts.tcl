@@ -202,7 +202,7 @@ estimate_parasitics -placement
 puts "setup before repair: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 puts "hold before repair: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -verbose

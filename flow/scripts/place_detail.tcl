@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # every scan flop and clock gate. It is released for the repair so that it
 # gets a buffer tree.
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # The setup repair that ORFS runs at the floorplan (sizing, pin swaps and Vt

@@ -48,7 +48,7 @@ set figures [list [slack_line "global route"]]
 puts [lindex $figures end]
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
