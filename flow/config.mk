@@ -5,6 +5,11 @@ export PLATFORM = asap7
 # SOURCES
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays are never taken as memories, since the block's memories
+# are the SRAM macros. Taken as memories, the sorter's entry arrays came out
+# as flops named by memory word (entry_bin[0][100]), which the RTL check
+# paired with the wrong RTL bits (run r09).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = flow/constraints/phlox_sed_func.sdc
 
 # MACROS

@@ -84,6 +84,8 @@ module sed_sorter #(
   logic               entry_valid  [DEPTH];
   logic [11:0]        entry_bin    [DEPTH];
   logic signed [16:0] entry_excess [DEPTH];
+  logic               list_valid_clk;
+  logic               list_clk;
 
   // INSERT
   // A newcomer beats an entry that is empty or has a strictly smaller
@@ -193,26 +195,12 @@ module sed_sorter #(
 
   // LIST UPDATE
   // Without a drain or a candidate the insert leaves every entry as it is.
-  logic list_valid_clk;
-
   sed_clock_gate u_gate_list_valid (
       .clk        (clk),
       .enable     ((advance & (emit | candidate_present)) | reset_in),
       .test_enable(scan_en),
       .gated_clk  (list_valid_clk)
   );
-
-  always_ff @(posedge list_valid_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (reset_in) begin
-        entry_valid[i] <= 1'b0;
-      end else begin
-        entry_valid[i] <= emit ? shifted_valid[i] : post_valid[i];
-      end
-    end
-  end
-
-  logic list_clk;
 
   sed_clock_gate u_gate_list (
       .clk        (clk),
@@ -221,11 +209,29 @@ module sed_sorter #(
       .gated_clk  (list_clk)
   );
 
-  always_ff @(posedge list_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_bin[i]    <= emit ? shifted_bin[i] : post_bin[i];
-      entry_excess[i] <= emit ? shifted_excess[i] : post_excess[i];
+  // Each entry has registers of its own, so that they keep one name per
+  // entry through synthesis.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic               valid_q;
+    logic [11:0]        bin_q;
+    logic signed [16:0] excess_q;
+
+    always_ff @(posedge list_valid_clk) begin
+      if (reset_in) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= emit ? shifted_valid[i] : post_valid[i];
+      end
     end
+
+    always_ff @(posedge list_clk) begin
+      bin_q    <= emit ? shifted_bin[i] : post_bin[i];
+      excess_q <= emit ? shifted_excess[i] : post_excess[i];
+    end
+
+    assign entry_valid[i]  = valid_q;
+    assign entry_bin[i]    = bin_q;
+    assign entry_excess[i] = excess_q;
   end
 
   // CHECKS
