@@ -202,7 +202,12 @@ estimate_parasitics -placement
 puts "setup before repair: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 puts "hold before repair: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
+# repair_design leaves nets under case analysis alone. scan_en is released
+# for it, as in place_detail.tcl, because the cloned clock gates load the
+# scan_en nets further (27 test-enable pins over the slew limit, run r10).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -verbose

@@ -48,7 +48,12 @@ set figures [list [slack_line "global route"]]
 puts [lindex $figures end]
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# repair_design leaves nets under case analysis alone. scan_en is released
+# for it, as in place_detail.tcl, because the cloned clock gates load the
+# scan_en nets further (27 test-enable pins over the slew limit, run r10).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
