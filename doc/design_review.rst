@@ -124,9 +124,10 @@ are in the runs table and in the README.
    * - R12
      - Power straps on M3 to M7 would take signal tracks.
      - minor
-     - M8 and M9 straps reach the rails and the macro pins by via stacks
-       with a set cut pitch.
-     - Power grid check and static IR per rail at sign-off
+     - M9 straps reach the rails and the macro pins by one-cut via stacks,
+       with M8 straps over the macros only.
+     - Power grid check, static IR per rail and the DRC deck at sign-off
+       (run r10)
    * - S1
      - A dump is stopped only by the report port. A stall that arrives while
        two peak-list reads are in flight makes the capture register load

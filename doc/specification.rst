@@ -299,10 +299,8 @@ The first floorplan was sized from an estimate of 50,000 cells, about
 16.72 x 84 um and one of 16.72 x 42 um). At 54% utilization that is a core
 of about 33,600 um2, about 225 x 150 um at 1.5:1. The floorplan script
 recomputes the outline from the synthesized netlist, and the outline is
-fixed at RTL freeze. At a sorter depth of 48 synthesis gives 5,571 um2 of
-standard cells, so the core is 202.2 x 133.9 um and the die 206.6 x 138.2 um
-(run r05). The macro row then takes 171 um of the core's width, and the
-band south of it is about 50 um high.
+fixed at RTL freeze (below). The macro row takes 171 um of the core's
+width, and the band south of it is about 50 um high.
 
 - The macros stand in one row along the north edge, flush with it, in
   data-flow order from west to east. Their pins are all on one side edge
@@ -317,15 +315,41 @@ band south of it is about 50 um high.
 - Spectrum ports are on the west edge, report ports on the east edge, and
   clock, reset and scan on the south edge.
 - Signals route on M1 to M7. The block's power pins are M9 straps, joined
-  to the M1 and M2 rails by one-cut via stacks and to the macros' M4 pins by
-  stacks with a set cut pitch, so that no strap lies on M3 to M7. M8 straps
-  run over the macros only, where no rail lies, because pdngen cannot join
-  M8 to the parallel M2 rails (run r01). Full-width rail stacks blocked the
-  M3 tracks under every strap (run r08).
+  to the M1 and M2 rails and to the macros' M4 pins by one-cut via stacks,
+  so that no strap lies on M3 to M7. M8 straps run over the macros only,
+  where no rail lies, because pdngen cannot join M8 to the parallel M2
+  rails (run r01). Full-width stacks blocked the M3 tracks under every
+  strap (run r08) and left M7 pads wider than the kit's rules allow (run
+  r09).
 - LVT is the main flavour, for flops. The clock tree's buffers and gates are
   SLVT, because an LVT tree missed 350 ps of insertion delay at SS (run
   r07). SLVT is otherwise used only where timing needs it, below 35% of
   cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9e79b06. Any later change to it needs a reason
+from a report, a review or a failing test, and is recorded in a run record.
+The freeze rests on the synthesis of that commit (run r10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 42,691
+   * - Synthesized standard-cell area
+     - 5,432 um2 (Liberty), 5,500 um2 (LEF outlines, used for the floorplan)
+   * - Macro area, seven SRAMs
+     - 9,129 um2
+   * - Utilization and aspect ratio
+     - 54%, 1.5:1
+   * - Core
+     - 202.23 x 133.92 um (54.0%)
+   * - Die, with a 2.16 um margin
+     - 206.55 x 138.24 um
 
 Clock tree
 ~~~~~~~~~~
