@@ -28,11 +28,12 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $::env(PDN_CUT_PITCH) -max
 # MACRO GRID
 # The SRAMs' supply pins are M4 stripes. M8 straps over each macro join the
 # M9 straps into a mesh, and stacked vias join the M4 pins to M9. These
-# stacks are one cut wide too: full-width stacks left 1.6 um pads on M7,
-# which the deck allows only up to 640 nm (M7.W.2, run r09).
+# stacks are at most four cuts wide, so that their M7 pads stay under the
+# deck's 640 nm (M7.W.2). Full-width stacks broke that rule (run r09), and
+# one-cut stacks put the drop at the north-east macro over 3% (run r10).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid sram -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $::env(PDN_STRAP_OFFSET)
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $::env(PDN_CUT_PITCH) -max_columns 1 -max_rows 1
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $::env(PDN_CUT_PITCH) -max_columns 4 -max_rows 1
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH)
 
 pdngen -failed_via_report $build/2_4_pdn_failed_vias.rpt
