@@ -1,4 +1,4 @@
-.PHONY: cts route final clock-report do-cts do-route do-final
+.PHONY: cts route final clock-report picture do-cts do-route do-final
 
 # CLOCK TREE
 # Clock gates with more flops than CLOCK_GATE_FANOUT, or spread wider than
@@ -64,3 +64,8 @@ final: route
 
 do-final:
 	$(OPENROAD) $(SCRIPTS)/finish.tcl
+
+# PICTURE
+# The metals of the final GDS, for the run records and the README.
+picture:
+	$(PYTHON_EXE) $(SCRIPTS)/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png

@@ -108,3 +108,13 @@ has its record beside this table.
      - 0 router, 31 deck
      - 43,584
      - 6,213
+   * - r10
+     - 9e79b06
+     - GDS, whole sign-off from a clean checkout
+     - +50.0
+     - 0
+     - +3.0
+     - 0
+     - 0 router, 0 deck
+     - 43,840
+     - 6,216
