@@ -2,8 +2,11 @@ Phlox-SED runs
 ==============
 
 One row per flow run that decided something. Timing is at SS with the
-functional SDC. Hold before the clock tree is with ideal clocks. Each run
-has its record beside this table.
+functional SDC, and hold is the worst corner's once the tree is built.
+Hold before the clock tree is with ideal clocks. Each run has its record
+beside this table. ``signoff.csv`` holds the main figures of run r11, as
+``signoff run --record`` wrote them, and later sign-off runs are compared
+with it.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +121,23 @@ has its record beside this table.
      - 0 router, 0 deck
      - 43,840
      - 6,216
+   * - r11
+     - 9e79b06
+     - GDS, whole sign-off from a clean checkout
+     - +50.3
+     - 0
+     - +2.6
+     - 0
+     - 0 router, 0 deck
+     - 43,843
+     - 6,217
+   * - r12
+     - 9e79b06
+     - GDS, SIGNOFF PASS from a clean checkout
+     - +50.3
+     - 0
+     - +2.6
+     - 0
+     - 0 router, 0 deck
+     - 43,843
+     - 6,217

@@ -9,40 +9,51 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Routed block](runs/r09_routed.png)
+![Routed block](runs/r11_routed.png)
 
-The picture shows the metals of the routed block of run r09: the macro row
+The picture shows the metals of the routed block of run r11: the macro row
 along the north edge with the averagers in the channels of their macro
 pairs, the logic band below it, and the M9 supply straps.
 
-**Status: not signed off.** The block runs from RTL to a routed GDS. Run
-r09 ran the sign-off command by groups on it: every check passes except
-electrical (slew), drc (one rule) and rtl, which stand in `signoff/pending`
-with their causes. No whole `make signoff` run has been made yet.
+**Status: signed off.** Run r12, a `make signoff` from a clean checkout of
+commit b3a9041, ended in SIGNOFF PASS for both modes (29 checks passed,
+five not applicable), and every one of the project's own checks passed.
+Its figures equal those of run r11, which the table below quotes.
+
+The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
+5,432 um2 of standard cells, the seven SRAMs take 9,129 um2, and 54%
+utilization at 1.5:1 gives a core of 202.23 x 133.92 um and a die of
+206.55 x 138.24 um. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock | 941 ps at SS | +59.8 ps setup WNS at SS, routed, extracted | r09, RTL 8da0334 |
-| Hold | SS and FF | +11.6 ps at SS, +1.0 ps at FF | r09 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 245.8 / 51.0 ps at SS, 154.7 / 36.7 ps at FF | r09 |
-| Outline | 1.5:1, 54% | core 202.2 x 133.9 um (1.510), 54.1% at the floorplan | r06 |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails joined to M9 by one-cut stacks, M8 over the macros only | r09 |
-| Static IR drop | 3% per rail | 2.59% | r09 |
-| SLVT share | at most 35% of cells | 18.7% | r09 |
-| Cycles per sweep pair less sorter depth | at most 2064 | 2064 (2112 at depth 48) | bench, commit e1b6f24 |
-| Latency | at most 20 cycles | 18 | bench, commit e1b6f24 |
-| Cells | about 50,000 placed | 43,584 placed, routed | r09 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r06, r09 |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r06, r09 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | bench, commit e1b6f24 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (one survivor, see below) | bench, commit 8da0334 |
-| Slew | Liberty and SDC limits | 24 pins over at SS, worst 353 ps against 320 | r09, open |
-| DRC | no class beyond a stock block's | 31 markers of M7.W.2 | r09, open |
+Figures are from the sign-off command on the GDS of run r11 (a clean
+`make signoff` of commit 512af49, RTL 9e79b06) unless the last column says
+otherwise.
 
-The timing figures rest on the SRAMs' typical-only timing view, derated by
-10%, and are estimates to that extent.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock | 941 ps at SS | setup WNS +50.3 ps at SS, +195.6 ps at TT, +243.1 ps at FF | r11 |
+| Hold | every corner | +11.1 ps at SS, +6.9 ps at TT, +2.6 ps at FF | r11 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 257.5 / 60.7 ps at SS, 168.5 / 48.4 ps at FF | r11, `make clock-report` |
+| Outline | 1.5:1, 54% | core 202.23 x 133.92 um (1.510), 54.0% at the floorplan | r11, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r11 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.05% VSS | r11 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 316.6 ps at FF against 320 | r11 |
+| DRC | no class beyond a stock block's | none | r11 |
+| SLVT share | at most 35% of cells | 21.0% | r11, `check_vt.tcl` |
+| Cycles per sweep pair less sorter depth | at most 2064 | 2064 (2112 at depth 48) | r11 |
+| Latency | at most 20 cycles | 18 | r11 |
+| Cells | about 50,000 placed | 43,843 placed, 6,217 um2, 57.1% of the core | r11 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r11, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r11, `make xsim` |
+| Coverage | 90% of lines and branches | passed | r11 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (one survivor, see below) | r11 |
+| Power | no limit | 53.7 mW on the workload run at TT (SRAMs 37.5 mW) | r11 |
+
+The timing, power and drop figures rest on the SRAMs' typical-only views
+(timing derated by 10%), and are estimates to that extent.
 
 ## Layout of the repository
 
@@ -77,12 +88,20 @@ make cts             # clock tree and repair at SS and FF
 make clock-report    # insertion delay and skew at SS and FF
 make route           # global and detailed routing on M1 to M7
 make final           # fill, extraction, final timing, GDS
+make picture         # metals of the final GDS as a PNG
 make bench           # testbench through signoff
 make signoff         # everything to GDS, then signoff and the own checks
 ```
 
 Each stage keeps a hash of its inputs and restarts only when they change.
-`build/` may be a link to a cache folder.
+`build/` may be a link to a cache folder. From an empty build folder,
+`make signoff` takes about 50 minutes at eight threads: 33 for the flow,
+most of it in detailed routing, and 12 for the sign-off command. Besides
+`signoff run signoff/phlox_sed.toml` (every group, both modes) it runs the
+project's own checks on the final database: insertion delay and skew at SS
+and FF, the scan shift simulation, the four-state reset simulation, the Vt
+mix, and utilization and pin sides. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv` after a change that moves the main figures.
 
 ## Test command
 
@@ -99,22 +118,26 @@ the floorplan and scan check (`flow/scripts/check_floorplan.tcl`), the scan
 shift simulation (`make scan-sim`) and the four-state reset simulation
 (`make xsim`). It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone with an empty HOME it took 12 minutes at eight threads.
+clone of commit b3a9041 with an empty HOME it took 14 minutes at four
+threads.
 
 ## Open items
 
-- The items of `signoff/pending`: the slew limit on 24 sorter pins, 31
-  M7.W.2 markers from the macro grid's full-width via stacks, the rtl
-  check's 114 sorter registers, and the run record of a whole sign-off
-  run. Each has its cause in run r09.
-- No whole `make signoff` run from a clean checkout has been made. The
-  figures of r09 come from the same scripts, run stage by stage and checked
-  by groups.
+- The locked planned size (100,000 cells) is twice the plan's 50,000, so
+  the size check's bar is looser than the plan's. It stands in
+  `signoff/pending` as `lock:cells`.
+- Hold at FF has 2.6 ps of margin, on the spectrum data inputs, and the
+  worst slew at FF is 3.4 ps under the limit.
+- The flow has no post-route ECO stage. One was tried on a routed database
+  and stopped, because the detailed router rerouted every net over the
+  kept wires (run r10).
 - The power grid has M8 straps over the macros only, not the plan's full
   M8 mesh, because pdngen cannot join the parallel M2 rails and M8 (run r01).
 - One mutant survives: an inverted gate-enable term in the reference port
   register (`sed_axis_in`, `tready_steady`) that only opens a clock gate in
   more cycles, which no port shows. It is not proved equivalent.
+- The Makefile does not build the hand-off views (LEF abstract, Liberty
+  timing views, SPEF and SDC) yet. The GDS and the netlist are written by
+  the finish stage.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
-- The RTL is not frozen yet.
