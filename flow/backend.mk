@@ -1,4 +1,4 @@
-.PHONY: cts route final clock-report picture do-cts do-route do-final
+.PHONY: cts route final clock-report picture views do-cts do-route do-final
 
 # CLOCK TREE
 # Clock gates with more flops than CLOCK_GATE_FANOUT, or spread wider than
@@ -69,3 +69,19 @@ do-final:
 # The metals of the final GDS, for the run records and the README.
 picture:
 	$(PYTHON_EXE) $(SCRIPTS)/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+# each mode, in build/views. Each timing model and each mode's SDC is
+# written in a session of its own.
+views: final
+	@mkdir -p build/views $(BUILD)/logs
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/views_$$corner.log; echo "views: $$corner FAILED" >&2; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/views_$$mode.log; echo "views: $$mode FAILED" >&2; exit 1; }; \
+	done
+	@ls -l build/views/phlox_sed*

@@ -89,6 +89,7 @@ make clock-report    # insertion delay and skew at SS and FF
 make route           # global and detailed routing on M1 to M7
 make final           # fill, extraction, final timing, GDS
 make picture         # metals of the final GDS as a PNG
+make views           # hand-off views in build/views
 make bench           # testbench through signoff
 make signoff         # everything to GDS, then signoff and the own checks
 ```
@@ -136,8 +137,12 @@ threads.
 - One mutant survives: an inverted gate-enable term in the reference port
   register (`sed_axis_in`, `tready_steady`) that only opens a clock gate in
   more cycles, which no port shows. It is not proved equivalent.
-- The Makefile does not build the hand-off views (LEF abstract, Liberty
-  timing views, SPEF and SDC) yet. The GDS and the netlist are written by
-  the finish stage.
+- `make views` writes the hand-off views of the final database: GDS, LEF
+  abstract, Liberty timing models at SS, TT and FF (each in a session of
+  its own, without the SDC's port drivers), netlist, SPEF from the flow's
+  extraction, and the SDC of each mode with the port budgets resolved to
+  numbers. They were built once from run r12's database. No check compares
+  them with the block (the sign-off command's rebuilt check needs committed
+  views), and the SDC's budgets refer to an internal clock pin of the block.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
