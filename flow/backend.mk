@@ -1,4 +1,4 @@
-.PHONY: cts route final clock-report picture views do-cts do-route do-final
+.PHONY: cts route eco final clock-report picture views do-cts do-route do-eco do-final
 
 # CLOCK TREE
 # Clock gates with more flops than CLOCK_GATE_FANOUT, or spread wider than
@@ -54,12 +54,26 @@ route: cts
 do-route:
 	$(OPENROAD) $(SCRIPTS)/route.tcl
 
+# ECO
+# Slew and hold repair on the extracted routed block, with the changed nets
+# and the wires next to the new cells routed again. ECO_HOLD_MARGIN is in ps.
+export ECO_HOLD_MARGIN ?= 10
+ECO_SETTINGS := ECO_HOLD_MARGIN SLEW_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+eco: route
+	@$(STAGE) eco "$(BUILD)/stamps/route $(COMMON) $(SCRIPTS)/eco.tcl $(SDC_FILE)" "$(ECO_SETTINGS)" \
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl
+
+do-eco:
+	$(OPENROAD) $(SCRIPTS)/eco.tcl
+
 # FINISHING
 # Fill, extraction, final timing at SS and FF, and the GDS.
 FINAL_SETTINGS := ASAP7_USE_VT MACRO_NAMES DESIGN_NAME
 
-final: route
-	@$(STAGE) final "$(BUILD)/stamps/route $(COMMON) $(SCRIPTS)/finish.tcl $(SDC_FILE)" "$(FINAL_SETTINGS)" \
+final: eco
+	@$(STAGE) final "$(BUILD)/stamps/eco $(COMMON) $(SCRIPTS)/finish.tcl $(SDC_FILE)" "$(FINAL_SETTINGS)" \
 	  $(OPENROAD) $(SCRIPTS)/finish.tcl
 
 do-final:

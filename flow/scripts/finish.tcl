@@ -13,7 +13,7 @@ foreach {corner lib_corner} {ss SS ff FF} {
 rename read_liberty ""
 rename read_liberty_any read_liberty
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -87,6 +87,7 @@ make check-floorplan # floorplan and scan targets
 make cts             # clock tree and repair at SS and FF
 make clock-report    # insertion delay and skew at SS and FF
 make route           # global and detailed routing on M1 to M7
+make eco             # slew and hold repair on the routed block, rerouted
 make final           # fill, extraction, final timing, GDS
 make picture         # metals of the final GDS as a PNG
 make views           # hand-off views in build/views
