@@ -4,7 +4,7 @@ Phlox-SED runs
 One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
-beside this table. ``signoff.csv`` holds the main figures of run r11, as
+beside this table. ``signoff.csv`` holds the main figures of run r13, as
 ``signoff run --record`` wrote them, and later sign-off runs are compared
 with it.
 
@@ -141,3 +141,13 @@ with it.
      - 0 router, 0 deck
      - 43,843
      - 6,217
+   * - r13
+     - 9e79b06
+     - GDS with the ECO stage, SIGNOFF PASS from a clean checkout
+     - +49.7
+     - 0
+     - +6.5
+     - 0
+     - 0 router, 0 deck
+     - 43,922
+     - 6,223

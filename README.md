@@ -9,16 +9,17 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Routed block](runs/r11_routed.png)
+![Routed block](runs/r13_routed.png)
 
-The picture shows the metals of the routed block of run r11: the macro row
+The picture shows the metals of the routed block of run r13: the macro row
 along the north edge with the averagers in the channels of their macro
 pairs, the logic band below it, and the M9 supply straps.
 
-**Status: signed off.** Run r12, a `make signoff` from a clean checkout of
-commit b3a9041, ended in SIGNOFF PASS for both modes (29 checks passed,
-five not applicable), and every one of the project's own checks passed.
-Its figures equal those of run r11, which the table below quotes.
+**Status: signed off.** Run r13, a `make signoff` from a clean checkout of
+commit 5c5efb6, ended in SIGNOFF PASS for both modes (28 checks passed,
+six not applicable, the record check among them because the run wrote
+the record), and every one of the project's own checks passed.
+Run r12 had signed off the flow without the post-route ECO stage.
 
 The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
 5,432 um2 of standard cells, the seven SRAMs take 9,129 um2, and 54%
@@ -28,29 +29,29 @@ review or a failing test.
 
 ## Targets and results
 
-Figures are from the sign-off command on the GDS of run r11 (a clean
-`make signoff` of commit 512af49, RTL 9e79b06) unless the last column says
+Figures are from the sign-off command on the GDS of run r13 (a clean
+`make signoff` of commit 5c5efb6, RTL 9e79b06) unless the last column says
 otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +50.3 ps at SS, +195.6 ps at TT, +243.1 ps at FF | r11 |
-| Hold | every corner | +11.1 ps at SS, +6.9 ps at TT, +2.6 ps at FF | r11 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 257.5 / 60.7 ps at SS, 168.5 / 48.4 ps at FF | r11, `make clock-report` |
-| Outline | 1.5:1, 54% | core 202.23 x 133.92 um (1.510), 54.0% at the floorplan | r11, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r11 |
-| Static IR drop | 3% per rail | 1.99% VDD, 2.05% VSS | r11 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 316.6 ps at FF against 320 | r11 |
-| DRC | no class beyond a stock block's | none | r11 |
-| SLVT share | at most 35% of cells | 21.0% | r11, `check_vt.tcl` |
-| Cycles per sweep pair less sorter depth | at most 2064 | 2064 (2112 at depth 48) | r11 |
-| Latency | at most 20 cycles | 18 | r11 |
-| Cells | about 50,000 placed | 43,843 placed, 6,217 um2, 57.1% of the core | r11 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r11, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r11, `make xsim` |
-| Coverage | 90% of lines and branches | passed | r11 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (one survivor, see below) | r11 |
-| Power | no limit | 53.7 mW on the workload run at TT (SRAMs 37.5 mW) | r11 |
+| Clock | 941 ps at SS | setup WNS +49.7 ps at SS | r13 |
+| Hold | every corner | +11.3 ps at SS, +10.2 ps at TT, +6.5 ps at FF | r13 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 257.6 / 60.6 ps at SS, 168.6 / 48.4 ps at FF | r13, `make clock-report` |
+| Outline | 1.5:1, 54% | core 202.23 x 133.92 um (1.510), 54.0% at the floorplan | r13, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r13 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.05% VSS | r13 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 243.3 ps at FF against 320 | r13 |
+| DRC | no class beyond a stock block's | none | r13 |
+| SLVT share | at most 35% of cells | 21.0% | r13, `check_vt.tcl` |
+| Cycles per sweep pair less sorter depth | at most 2064 | 2064 (2112 at depth 48) | r13 |
+| Latency | at most 20 cycles | 18 | r13 |
+| Cells | about 50,000 placed | 43,922 placed, 6,223 um2, 57.1% of the core | r13 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r13, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r13, `make xsim` |
+| Coverage | 90% of lines and branches | passed | r13 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (one survivor, see below) | r13 |
+| Power | no limit | 53.7 mW on the workload run at TT (SRAMs 37.5 mW) | r13 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent.
@@ -97,8 +98,9 @@ make signoff         # everything to GDS, then signoff and the own checks
 
 Each stage keeps a hash of its inputs and restarts only when they change.
 `build/` may be a link to a cache folder. From an empty build folder,
-`make signoff` takes about 50 minutes at eight threads: 33 for the flow,
-most of it in detailed routing, and 12 for the sign-off command. Besides
+`make signoff` took 74 minutes at eight threads in run r13, with other
+runs on the machine: 56 for the flow (31 in routing, 16 in the ECO stage)
+and 18 for the sign-off command and the own checks. Besides
 `signoff run signoff/phlox_sed.toml` (every group, both modes) it runs the
 project's own checks on the final database: insertion delay and skew at SS
 and FF, the scan shift simulation, the four-state reset simulation, the Vt
@@ -120,7 +122,7 @@ the floorplan and scan check (`flow/scripts/check_floorplan.tcl`), the scan
 shift simulation (`make scan-sim`) and the four-state reset simulation
 (`make xsim`). It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit b3a9041 with an empty HOME it took 14 minutes at four
+clone of commit 5c5efb6 with an empty HOME it took 14 minutes at three
 threads.
 
 ## Open items
@@ -128,11 +130,9 @@ threads.
 - The locked planned size (100,000 cells) is twice the plan's 50,000, so
   the size check's bar is looser than the plan's. It stands in
   `signoff/pending` as `lock:cells`.
-- Hold at FF has 2.6 ps of margin, on the spectrum data inputs, and the
-  worst slew at FF is 3.4 ps under the limit.
-- The flow has no post-route ECO stage. One was tried on a routed database
-  and stopped, because the detailed router rerouted every net over the
-  kept wires (run r10).
+- Hold at FF has 6.5 ps of margin, on the spectrum data inputs.
+- The ECO stage takes about 16 minutes, most of it in router passes
+  over the whole die, and it routes the clock root nets again (run r13).
 - The power grid has M8 straps over the macros only, not the plan's full
   M8 mesh, because pdngen cannot join the parallel M2 rails and M8 (run r01).
 - One mutant survives: an inverted gate-enable term in the reference port
