@@ -12,7 +12,7 @@ Clock
   an insertion delay of at most 350 ps and a skew of at most 80 ps at SS and
   FF. The FFT engine and the fabric bridge share the clock and must be
   balanced to the block's mean clock arrival, since every port budget counts
-  from it. In run r11 the mean arrival at the port registers was 220 ps at
+  from it. In run r13 the mean arrival at the port registers was 220 ps at
   SS, 167 ps at TT and 138 ps at FF.
 - In scan shift the clock runs at 100 MHz.
 
@@ -65,5 +65,5 @@ Power
   SoC may route over the block on M8 away from the macro row and on M9
   between the straps.
 - The static drop inside the block was 1.99% on VDD and 2.05% on VSS on
-  the workload's power, with the straps fed at the block's pins (run r11).
+  the workload's power, with the straps fed at the block's pins (run r13).
 - The static drop inside the block is part of the 3% budget per rail.
