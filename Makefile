@@ -83,6 +83,7 @@ do-place-detail:
 record:
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) $(SCRIPTS)/figures.tcl > $(BUILD)/logs/record.log 2>&1
+	BOXES_DB=$(BUILD)/3_5_scan.odb BOXES_OUT=$(BUILD)/reports/3_5_scan.boxes $(OPENROAD) $(SCRIPTS)/boxes.tcl
 	$(PYTHON_EXE) $(SCRIPTS)/snapshot.py $(BUILD)/reports/3_5_scan.boxes $(BUILD)/reports/3_5_scan.png
 	cat $(BUILD)/reports/figures.txt
 

@@ -79,10 +79,13 @@ final: eco
 do-final:
 	$(OPENROAD) $(SCRIPTS)/finish.tcl
 
-# PICTURE
-# The metals of the final GDS, for the run records and the README.
+# PICTURES
+# The metals of the final GDS for the run records, and the floorplan of the
+# final database with each unit in its own colour for the README.
 picture:
 	$(PYTHON_EXE) $(SCRIPTS)/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+	BOXES_DB=$(BUILD)/6_final.odb BOXES_OUT=$(BUILD)/reports/6_final.boxes $(OPENROAD) $(SCRIPTS)/boxes.tcl
+	$(PYTHON_EXE) $(SCRIPTS)/snapshot.py $(BUILD)/reports/6_final.boxes $(BUILD)/reports/6_final_units.png
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of

@@ -42,38 +42,3 @@ puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (ideal clock
 source $platform/fastroute.tcl
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion.rpt
 close $out
-
-# BOXES FOR THE PICTURE
-# One line a shape: kind or unit, then the box in um.
-set boxes [open $build/reports/3_5_scan.boxes w]
-foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
-  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  puts $boxes [format "blockage %.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    set kind tap
-  } elseif {[string match u_* $name]} {
-    set kind [lindex [split $name /] 0]
-  } else {
-    set kind top
-  }
-  set box [$inst getBBox]
-  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    set box [$pin getBBox]
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      puts $boxes [format "pin %.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    }
-  }
-}
-close $boxes

@@ -90,7 +90,7 @@ make clock-report    # insertion delay and skew at SS and FF
 make route           # global and detailed routing on M1 to M7
 make eco             # slew and hold repair on the routed block, rerouted
 make final           # fill, extraction, final timing, GDS
-make picture         # metals of the final GDS as a PNG
+make picture         # metals of the final GDS, and the units of the final database
 make views           # hand-off views in build/views
 make bench           # testbench through signoff
 make signoff         # everything to GDS, then signoff and the own checks
