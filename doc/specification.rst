@@ -297,10 +297,12 @@ Floorplan
 The first floorplan was sized from an estimate of 50,000 cells, about
 9,000 um2 of standard cells, and 9,130 um2 of macros (six macros of
 16.72 x 84 um and one of 16.72 x 42 um). At 54% utilization that is a core
-of about 33,600 um2, about 225 x 150 um at 1.5:1. The floorplan script
-recomputes the outline from the synthesized netlist, and the outline is
-fixed at RTL freeze (below). The macro row takes 171 um of the core's
-width, and the band south of it is about 50 um high.
+of about 33,600 um2, about 225 x 150 um at 1.5:1. Until RTL freeze the
+floorplan script recomputed the outline from the synthesized netlist. Since
+the freeze the die and core are settings (below), so that a netlist change
+such as an ECO or a tool update cannot move them, and the script only
+reports the utilization that they give. The macro row takes 171 um of the
+core's width, and the band south of it is about 50 um high.
 
 - The macros stand in one row along the north edge, flush with it, in
   data-flow order from west to east. Their pins are all on one side edge
@@ -413,6 +415,15 @@ Size estimate
 
 The total is about 47,000. The count at the first synthesis replaces this
 estimate in the run records.
+
+The planned size is about 44,000 placed cells at ``D = 48``, the top of the
+depth range, because the first estimate of 50,000 was only an estimate: run
+r13 placed 43,922 cells. The design is neither padded nor cut to reach the
+plan. The size setting of the sign-off is a ceiling of 88,000 cells, twice
+the plan, because synthesis settings alone move the count by half, and the
+sign-off allows half as much again above that setting for the synthesized
+count. The outline is fixed at RTL freeze, and the die may not exceed
+28,554 um2 (206.55 x 138.24 um).
 
 Power
 ~~~~~

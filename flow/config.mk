@@ -38,9 +38,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *
 
 # FLOORPLAN
 export PLACE_SITE = asap7sc7p5t
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2.16
+# The outline of the RTL freeze: 54% utilization at 1.5:1 with a 2.16 um
+# margin, in um.
+export DIE_AREA = 0 0 206.55 138.24
+export CORE_AREA = 2.16 2.16 204.39 136.08
 export MACRO_CHANNEL = 18
 export MACRO_HALO = 1.08
 

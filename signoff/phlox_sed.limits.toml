@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000 placed cells
+cells = 88000                       # twice the planned 44,000, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +65,10 @@ max = 2064
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# OUTLINE
+
+# Fixed at RTL freeze: a die of 206.55 x 138.24 um, from 54% utilization at 1.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 28554

@@ -36,8 +36,8 @@ proc um {block value} {
 # SETTINGS
 set layers [list [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER]]
 result [expr {$layers eq {M1 M7}}] "routing layers" "settings give [join $layers ..], plan M1..M7"
-result [expr {[setting CORE_UTILIZATION] == 54 && [setting CORE_ASPECT_RATIO] == 1.5}] "floorplan settings" \
-  "utilization [setting CORE_UTILIZATION]%, aspect [setting CORE_ASPECT_RATIO]"
+result [expr {[setting DIE_AREA] eq "0 0 206.55 138.24" && [setting CORE_AREA] eq "2.16 2.16 204.39 136.08"}] \
+  "outline settings" "die [setting DIE_AREA], core [setting CORE_AREA]"
 result [expr {[setting SCAN_CHAINS] == 8}] "scan settings" "[setting SCAN_CHAINS] chains"
 
 # FLOORPLAN
@@ -51,6 +51,13 @@ foreach inst [$block getInsts] {
 }
 set core_width [um $block [$core dx]]
 set core_height [um $block [$core dy]]
+set die [$block getDieArea]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  format %.3f [um $block $value]
+}]
+result [expr {$outline eq {0.000 0.000 206.550 138.240 2.160 2.160 204.390 136.080}}] "frozen outline" \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen 206.55 x 138.24 and 202.23 x 133.92" \
+    [um $block [$die dx]] [um $block [$die dy]] $core_width $core_height]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 result [expr {abs($utilization - 54.0) <= 1.0}] "utilization" [format "%.2f%% of the core at the floorplan, target 54 +- 1" $utilization]
 set aspect [expr {$core_width / $core_height}]
