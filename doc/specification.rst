@@ -315,7 +315,7 @@ core's width, and the band south of it is about 50 um high.
   registers and power/log at the west, mask compare and peak detect under
   the mask pair, then the sorter, association and report at the east.
 - Spectrum ports are on the west edge, report ports on the east edge, and
-  clock, reset and scan on the south edge.
+  clock, reset and scan on the south edge, in the order given below.
 - Signals route on M1 to M7. The block's power pins are M9 straps, joined
   to the M1 and M2 rails and to the macros' M4 pins by one-cut via stacks,
   so that no strap lies on M3 to M7. M8 straps run over the macros only,
@@ -327,6 +327,56 @@ core's width, and the band south of it is about 50 um high.
   SLVT, because an LVT tree missed 350 ps of insertion delay at SS (run
   r07). SLVT is otherwise used only where timing needs it, below 35% of
   cells.
+
+Pin order
+~~~~~~~~~
+
+The FFT engine abuts the west edge and the fabric bridge the east edge, so
+the pins stand in a designed order that both can be laid out against. Every
+signal pin is 0.024 um wide and 0.084 um deep, centred on a track of M4 on
+the west and east edges and of M5 on the south edge. Bus bits and their
+controls stand 0.288 um apart, six M4 tracks, so that a neighbour can reach
+them straight on M4. The pin order file of the hand-off views gives every
+pin's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order (south to north, or west to east)
+     - Span
+   * - west
+     - ``ref_tready``, ``ref_tvalid``, ``ref_tlast``, ``ref_tdata[0]`` to
+       ``[63]``, a gap of 2.88 um, then ``obs_tready``, ``obs_tvalid``,
+       ``obs_tlast``, ``obs_tuser``, ``obs_tdata[0]`` to ``[63]``
+     - y 6.54 to 47.72 um
+   * - east
+     - ``rpt_tready``, ``rpt_tvalid``, ``rpt_tlast``, ``rpt_tuser``,
+       ``rpt_tdata[0]`` to ``[63]``
+     - y 72.64 to 91.93 um
+   * - south
+     - ``scan_in[0]``, ``scan_out[0]`` and so on to chain 7, with
+       ``rst_n``, ``core_clk`` and ``scan_en`` in the middle
+     - x 103.26 um for ``core_clk``
+
+The order follows the data flow:
+
+- The spectrum pins are centred on the band under the macro row, where the
+  port registers and the power/log lanes are placed. The ref lanes were
+  placed south of the obs lanes (run r13), so the ref group is the southern
+  one. Each group starts with its controls and runs north through its data,
+  so lane 0's bins (``[31:0]``) lie south of lane 1's.
+- The report pins end 2.16 um below the peak-list macro, beside the output
+  register and the report stage, with the controls at the south end.
+- ``core_clk`` is on the M5 track nearest the middle of the south edge, as
+  the clock tree starts there, with ``rst_n`` 0.96 um to its west and
+  ``scan_en`` 0.96 um to its east.
+- The scan chains are stitched in eight strips of equal flop count from
+  west to east. Each chain starts and ends at the south edge, so each
+  ``scan_in`` pin is moved under its chain's first flop and each
+  ``scan_out`` under its last once the flops are placed, at least 0.48 um
+  from any other pin. Their order is fixed, their positions follow the
+  placement and are given in the pin order file.
 
 RTL freeze
 ~~~~~~~~~~

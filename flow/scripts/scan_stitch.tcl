@@ -75,6 +75,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend ordered $chain_insts
 }
 
+# SCAN PINS
+# Each scan_in moves to the M5 track under its chain's first flop and each
+# scan_out under its last, at least 0.48 um from any other south pin.
+set die [$block getDieArea]
+set taken {}
+foreach name {core_clk rst_n scan_en} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set clearance [dbu 0.48]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set chain_insts [lindex $ordered $chain]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list [lindex $chain_insts 0] [lindex $chain_insts end]] {
+    set x [lindex [centre $inst] 0]
+    set free 0
+    while {!$free} {
+      set free 1
+      foreach other $taken {
+        if {abs($x - $other) < $clearance} {
+          set free 0
+          set x [expr {$other + $clearance}]
+        }
+      }
+    }
+    set bterm [$block findBTerm $name]
+    foreach pin [$bterm getBPins] {
+      $pin setPlacementStatus PLACED
+    }
+    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list [um $x] [um [$die yMin]]] \
+      -pin_size {0.024 0.084} -force_to_die_boundary
+    foreach pin [$bterm getBPins] {
+      $pin setPlacementStatus FIRM
+      set box [$pin getBBox]
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+
 # STITCHING
 proc add_buffer {name input output near} {
   global block buffer_master
