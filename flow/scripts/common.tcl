@@ -61,3 +61,25 @@ proc um {value} {
 proc dbu {value} {
   return [ord::microns_to_dbu $value]
 }
+
+# PORT HOLD MARGIN
+# Port paths keep PORT_HOLD_MARGIN of hold slack, more than the rest, for
+# the clock offset of the neighbour's registers at integration. Hold repair
+# sees the ports' minimum delays moved by the difference to its own margin.
+# With a shift of 0 they are the SDC's again.
+proc shift_port_min_delays {shift} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}$::outside -min [expr {-$shift}] $inputs
+  set_output_delay {*}$::outside -min [expr {-$shift}] [all_outputs]
+}
+
+proc repair_hold {margin} {
+  shift_port_min_delays [expr {$::env(PORT_HOLD_MARGIN) - $margin}]
+  repair_timing -hold -hold_margin $margin -verbose
+  shift_port_min_delays 0
+}

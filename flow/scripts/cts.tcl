@@ -209,7 +209,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold $::env(HOLD_MARGIN)
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -verbose
 
 # DETAILED PLACEMENT

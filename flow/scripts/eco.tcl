@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
 # ECO_HOLD_MARGIN, because the sign-off extraction differs from OpenRCX's.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 set changed {}
 set is_changed [dict create]

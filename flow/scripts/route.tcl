@@ -55,7 +55,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
