@@ -1186,7 +1186,8 @@ module phlox_sed_tb;
   endtask
 
   task automatic test_workload();
-    int sweeps;
+    int    sweeps;
+    string summary;
     step_name = "workload";
     stim.gap_permille  = 15;
     stim.gap_max       = 3;
@@ -1209,6 +1210,15 @@ module phlox_sed_tb;
       wait_queue_below(1200);
     end
     wait_idle();
+
+    summary = {$sformatf("BENCH workload gaps %0d per mille of beats (1 to %0d cycles), ",
+                         stim.gap_permille, stim.gap_max),
+               $sformatf("rpt_tready low %0d per mille of cycles (1 to %0d cycles), ",
+                         ready_low_permille, ready_burst_max),
+               $sformatf("%0d of %0d cycles withheld, %0d pairs measured, sorter depth %0d, ",
+                         withheld_total, edge_count, pairs_measured, depth_seen),
+               $sformatf("cycles per pair %0d, less the depth %0d", pair_cycles_max, pair_cycles_max - depth_seen)};
+    $display("%s", summary);
   endtask
 
   task automatic after_reset_stimulus(int variant);
