@@ -287,6 +287,19 @@ synchronously and datapath registers are not reset. The chain from the pin
 is the port register, the unit register and one gated edge, three cycles,
 and the minimum reset length is stated as four.
 
+The state bank of a spectrum port register (its two valid flags and the
+registered ``tready``) loads on a push, a pop, its reset copy, or when
+``port_open & ~valid1`` differs from the registered ``tready``.
+``port_open``, which the control unit sets at the end of the mask clear,
+falls only at a reset. The control unit and the port register load their
+reset copies from the port-level register on the same edge, so
+``port_open`` falls on the edge at which the port register's copy clears
+the bank. The registered ``tready`` is therefore low whenever
+``port_open`` is low, and an enable that opened on ``~valid1`` alone would
+only reload the values that the bank already holds. That change alters the
+bank's clock activity and nothing at the ports or in any register, so no
+test can show it.
+
 Full scan uses the kit's SDFH flops, which have only QN, so the chains
 invert. The flops are swapped and stitched by location into eight chains of
 near-equal length after placement. The macros are in no chain.
