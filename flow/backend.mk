@@ -85,17 +85,32 @@ picture:
 	$(PYTHON_EXE) $(SCRIPTS)/layout_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-# each mode, in build/views. Each timing model and each mode's SDC is
-# written in a session of its own.
+# GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each
+# mode and the pin order, in build/views. Each timing model and each mode at
+# each corner is timed in a session of its own. The mode SDCs are read back
+# at SS and FF beside the flow's, and port_timing.txt sets the models
+# against the block.
+VIEWS_WORK := $(BUILD)/views
+view_session = $(2) $(OPENROAD) $(3) > $(BUILD)/logs/views_$(1).log 2>&1 || \
+  { tail -n 20 $(BUILD)/logs/views_$(1).log; echo "views: $(1) FAILED" >&2; exit 1; }
+
 views: final
-	@mkdir -p build/views $(BUILD)/logs
+	@mkdir -p build/views $(VIEWS_WORK) $(BUILD)/logs $(BUILD)/reports
 	@for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || \
-	    { tail -n 20 $(BUILD)/logs/views_$$corner.log; echo "views: $$corner FAILED" >&2; exit 1; }; \
+	  $(call view_session,$$corner,VIEW_CORNER=$$corner,$(SCRIPTS)/views.tcl); \
 	done
 	@for mode in func shift; do \
-	  VIEW_MODE=$$mode $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 || \
-	    { tail -n 20 $(BUILD)/logs/views_$$mode.log; echo "views: $$mode FAILED" >&2; exit 1; }; \
+	  for corner in SS FF; do \
+	    $(call view_session,$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_SDC=flow/constraints/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
+	  done; \
+	  $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py flow/constraints/phlox_sed_$$mode.sdc \
+	    $(VIEWS_WORK)/timing_$${mode}_SS_constraints.txt $(VIEWS_WORK)/timing_$${mode}_FF_constraints.txt \
+	    build/views/phlox_sed_$$mode.sdc || exit 1; \
+	  for corner in SS FF; do \
+	    $(call view_session,$${mode}_$${corner}_readback,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_SDC=build/views/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
+	  done; \
 	done
-	@ls -l build/views/phlox_sed*
+	@$(PYTHON_EXE) $(SCRIPTS)/port_timing.py $(VIEWS_WORK) build/views $(BUILD)/reports/views_sdc.txt
+	@ls -l build/views

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds to GDS, then runs the sign-off command and the project's own checks.
+# Rebuilds to GDS and the views, then runs the sign-off command and the
+# project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,8 +23,10 @@ step() {
   fi
 }
 
-# LAYOUT
+# LAYOUT AND VIEWS
+# The sign-off command compares the committed views with these.
 step build make final NUM_CORES="$CORES"
+step views make views NUM_CORES="$CORES"
 
 # SIGN-OFF COMMAND
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
