@@ -69,3 +69,21 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/phlox_sed.lef"
+built = "build/views/phlox_sed.lef"
+
+[[rebuilt]]
+committed = "views/phlox_sed_*.lib"
+built = "build/views/phlox_sed_*.lib"
+
+[[rebuilt]]
+committed = "views/phlox_sed_*.sdc"
+built = "build/views/phlox_sed_*.sdc"
+
+[[rebuilt]]
+committed = "views/phlox_sed.pins"
+built = "build/views/phlox_sed.pins"

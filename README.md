@@ -67,6 +67,7 @@ The timing, power and drop figures rest on the SRAMs' typical-only views
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | runs table, run records, pictures |
 | `tests/` | the CI steps |
+| `views/` | hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of each mode, pin order |
 
 ## Tools
 
@@ -91,7 +92,7 @@ make route           # global and detailed routing on M1 to M7
 make eco             # slew and hold repair on the routed block, rerouted
 make final           # fill, extraction, final timing, GDS
 make picture         # metals of the final GDS as a PNG
-make views           # hand-off views in build/views
+make views           # hand-off views and port timing in build/views
 make bench           # testbench through signoff
 make signoff         # everything to GDS, then signoff and the own checks
 ```
@@ -100,7 +101,10 @@ Each stage keeps a hash of its inputs and restarts only when they change.
 `build/` may be a link to a cache folder. From an empty build folder,
 `make signoff` took 74 minutes at eight threads in run r13, with other
 runs on the machine: 56 for the flow (31 in routing, 16 in the ECO stage)
-and 18 for the sign-off command and the own checks. Besides
+and 18 for the sign-off command and the own checks. Between the flow and
+the sign-off command it runs `make views`, because the sign-off command
+compares the committed views in `views/` with the built ones. On r13's
+database `make views` took 10 minutes at four threads. Besides
 `signoff run signoff/phlox_sed.toml` (every group, both modes) it runs the
 project's own checks on the final database: insertion delay and skew at SS
 and FF, the scan shift simulation, the four-state reset simulation, the Vt
@@ -138,12 +142,12 @@ threads.
 - One mutant survives: an inverted gate-enable term in the reference port
   register (`sed_axis_in`, `tready_steady`) that only opens a clock gate in
   more cycles, which no port shows. It is not proved equivalent.
-- `make views` writes the hand-off views of the final database: GDS, LEF
-  abstract, Liberty timing models at SS, TT and FF (each in a session of
-  its own, without the SDC's port drivers), netlist, SPEF from the flow's
-  extraction, and the SDC of each mode with the port budgets resolved to
-  numbers. They were built once from run r12's database. No check compares
-  them with the block (the sign-off command's rebuilt check needs committed
-  views), and the SDC's budgets refer to an internal clock pin of the block.
+- The views in `views/` were built from run r13's database and have not
+  yet been through a whole `make signoff`. The Liberty models leave out
+  the block's derates (up to 27 ps of input setup) and carry only the late
+  clock-to-output, which overstates the early one by up to 181 ps on
+  `obs_tready` and `ref_tready`. The hand-off SDC's hold budgets are
+  pessimistic at the other corner and show misses of up to 55 ps there.
+  The figures are in the Phlox-SED integration notes, section Views.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
