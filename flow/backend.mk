@@ -13,8 +13,8 @@ export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN ?= 10
 
 # Port paths are repaired to PORT_HOLD_MARGIN (ps) of hold slack, the
-# specification's port hold margin at integration plus 4 ps for the
-# difference between the flow's extraction and the sign-off's.
+# specification's port hold margin at FF plus 8 ps for the difference
+# between the flow's extraction and the sign-off's.
 export PORT_HOLD_MARGIN ?= 40
 CTS_SETTINGS := SLEW_MARGIN CLOCK_GATE_FANOUT CLOCK_GATE_SPAN CLOCK_GATE_CELL CLOCK_BUFFERS CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER HOLD_MARGIN PORT_HOLD_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER \
@@ -111,13 +111,10 @@ views: final
 	  for corner in SS FF; do \
 	    $(call view_session,$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	      VIEW_SDC=flow/constraints/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
-	  done; \
-	  $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py flow/constraints/phlox_sed_$$mode.sdc \
-	    $(VIEWS_WORK)/timing_$${mode}_SS_constraints.txt $(VIEWS_WORK)/timing_$${mode}_FF_constraints.txt \
-	    build/views/phlox_sed_$$mode.sdc || exit 1; \
-	  for corner in SS FF; do \
+	    $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py flow/constraints/phlox_sed_$$mode.sdc $$corner \
+	      $(VIEWS_WORK)/timing_$${mode}_$${corner}_constraints.txt build/views/phlox_sed_$${mode}_$$corner.sdc || exit 1; \
 	    $(call view_session,$${mode}_$${corner}_readback,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	      VIEW_SDC=build/views/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
+	      VIEW_SDC=build/views/phlox_sed_$${mode}_$$corner.sdc,$(SCRIPTS)/mode_timing.tcl); \
 	  done; \
 	done
 	@$(PYTHON_EXE) $(SCRIPTS)/port_timing.py $(VIEWS_WORK) build/views $(BUILD)/reports/views_sdc.txt

@@ -109,6 +109,20 @@ if {$corner ne "SS"} {
   exit
 }
 write_abstract_lef -bloat_occupied_layers $work/phlox_sed.lef
+
+# The abstract blocks every layer over the whole block. The M9 straps are
+# the supply pins and nothing else is drawn on M9, so M9 is left to the pins
+# and the SoC can join its grid to the straps and route between them. M8
+# stays blocked, because the via stacks land on it under every strap.
+set in [open $work/phlox_sed.lef]
+set lef [read $in]
+close $in
+if {![regsub {\n    LAYER M9 ;\n     RECT  0 0 [0-9.]+ [0-9.]+ ;} $lef "" lef]} {
+  utl::error FLW 946 "the abstract has no whole-block M9 obstruction to remove"
+}
+set out [open $work/phlox_sed.lef w]
+puts -nonewline $out $lef
+close $out
 write_view $work/phlox_sed.lef $views/phlox_sed.lef "#"
 file copy -force $build/6_final.gds $views/phlox_sed.gds
 file copy -force $build/6_final.v $views/phlox_sed.v
