@@ -124,20 +124,20 @@ clock arrival and give it no clock-to-output. At integration the FFT
 engine's and the fabric bridge's registers are balanced to that mean but
 spread about it as the block's own registers do, and their port nets are
 extracted with the SoC's wiring. We therefore require every functional port
-path to keep 36 ps of hold slack at SS and 30 ps at FF, on top of the 8 ps
+path to keep 38 ps of hold slack at SS and 32 ps at FF, on top of the 8 ps
 hold uncertainty:
 
-- half the block's clock skew, 30 ps at SS and 24 ps at FF (60.6 ps and
-  48.4 ps in run r13), for the neighbour's register being clocked early;
+- half the block's clock skew, 32 ps at SS and 26 ps at FF (63.4 ps and
+  51.8 ps in run r14), for the neighbour's register being clocked early;
 - 6 ps for the difference between the block's extraction of a port net and
   the SoC's flat extraction.
 
 The neighbour's own clock-to-output, about 20 ps at FF, stays as further
-margin. Hold repair aims at 40 ps on port paths (``PORT_HOLD_MARGIN``), 4 ps
-above the SS figure for the difference between the flow's extraction and
-the sign-off's, and at 10 ps on every other path. It does so by moving the
-ports' minimum delays during the repair only, so the constraints that the
-sign-off reads keep the budgets above.
+margin. Hold repair aims at 40 ps on port paths (``PORT_HOLD_MARGIN``), 8 ps
+above the FF figure for the difference between the flow's extraction and
+the sign-off's, and at 10 ps on every other path. FF binds, because every
+delay is longer at SS. The repair moves the ports' minimum delays during the
+repair only, so the constraints that the sign-off reads keep the budgets above.
 
 ``scan_en`` is held at 0 in the functional mode and at 1 in scan shift by
 case analysis.
