@@ -2,71 +2,228 @@ Phlox-SED integration notes
 ===========================
 
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
-LEF abstract, Liberty views, netlist and SDC. These notes list what the SoC
-must provide around it.
+LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
+list what the SoC must provide around it. Every figure comes from the
+sign-off of run r14 unless another run is named.
+
+Pins
+----
+
+The FFT engine abuts the west edge and the fabric bridge the east edge.
+Every signal pin is 0.024 um wide and 0.084 um deep, on M4 on the west and
+east edges and on M5 on the south edge, and bus pins stand 0.288 um apart.
+``views/phlox_sed.pins`` gives each pin's edge, layer, centre, size and
+index along its edge (south to north on the west and east edges, west to
+east on the south edge). The order is derived in the Phlox-SED
+specification, section Pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Span
+   * - west
+     - ``ref_tready``, ``ref_tvalid``, ``ref_tlast``, ``ref_tdata[0:63]``,
+       then ``obs_tready``, ``obs_tvalid``, ``obs_tlast``, ``obs_tuser``,
+       ``obs_tdata[0:63]``
+     - y 6.54 to 47.72 um
+   * - east
+     - ``rpt_tready``, ``rpt_tvalid``, ``rpt_tlast``, ``rpt_tuser``,
+       ``rpt_tdata[0:63]``
+     - y 72.64 to 91.93 um
+   * - south
+     - the scan pairs of chains 0 to 7 from west to east, with ``rst_n``,
+       ``core_clk`` and ``scan_en`` at x 102.30, 103.26 and 104.22 um
+     - x 9.90 to 187.98 um
+
+The scan pins lie under the ends of their chains, so their positions move
+with the placement. Their order does not.
 
 Clock
 -----
 
-- ``core_clk`` enters at the centre of the south edge. The block's tree has
-  an insertion delay of at most 350 ps and a skew of at most 80 ps at SS and
-  FF. The FFT engine and the fabric bridge share the clock and must be
-  balanced to the block's mean clock arrival, since every port budget counts
-  from it. In run r13 the mean arrival at the port registers was 220 ps at
-  SS, 167 ps at TT and 138 ps at FF.
-- In scan shift the clock runs at 100 MHz.
+``core_clk`` enters at the centre of the south edge. The FFT engine and the
+fabric bridge share the clock and must be balanced to the block's mean
+clock arrival at its registers, since every port budget counts from it. In
+scan shift the clock runs at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay, latest sink (limit 350 ps)
+     - 246.3 ps
+     - not reported
+     - 164.5 ps
+   * - Skew over all sinks (limit 80 ps)
+     - 63.4 ps
+     - not reported
+     - 51.8 ps
+   * - Mean arrival at the registers
+     - 205.7 ps
+     - 156.2 ps
+     - 129.6 ps
+   * - Mean arrival at the port registers (409 flops)
+     - 205.8 ps
+     - 156.7 ps
+     - 130.2 ps
+
+Insertion delay and skew are the project's clock report (``make
+clock-report``) over flops, clock gates and SRAMs. The arrivals are the
+sign-off's per-register clock arrivals.
 
 Reset
 -----
 
 - ``rst_n`` is synchronous to ``core_clk`` and active low. Hold it low for
   at least four cycles.
+- Reset clears every control register and leaves the datapath registers
+  and the SRAM contents as they are. The port-level register closes
+  ``obs_tready``, ``ref_tready`` and ``rpt_tvalid`` one cycle before the
+  units reset.
+- After reset the mask macros are cleared, and both spectrum ports stay
+  closed until that ends, about 260 cycles. In the four-state reset
+  simulation of run r14 both ``tready`` outputs first rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
   ``tlast`` and recovers from a port that misses a whole ``tlast``, but it
   cannot tell which sweep a port is in after a reset that only it received.
-- After reset the ports stay closed while the mask is cleared, about 260
-  cycles.
 
-Spectrum ports
---------------
+Port budgets
+------------
 
-- Both ports are on the west edge, next to the FFT engine. Inputs are
-  budgeted at 330 ps after the mean clock arrival, driven as by a
-  ``BUFx2_ASAP7_75t_R``, and ``tready`` leaves by 380 ps into 4 fF.
+Every budget counts from the mean clock arrival at the registers. Inputs
+are driven as by a ``BUFx2_ASAP7_75t_R`` and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input (ps)
+     - Output (ps)
+     - Load (fF)
+   * - ``obs_*``, ``ref_*`` data and handshakes in
+     - func
+     - 330
+     -
+     -
+   * - ``obs_tready``, ``ref_tready``
+     - func
+     -
+     - 380
+     - 4
+   * - ``rpt_tready``, ``rst_n``
+     - func
+     - 470
+     -
+     -
+   * - ``rpt_*`` out
+     - func
+     -
+     - 500
+     - 10
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 470
+     - 500
+     - 4
+   * - every port
+     - shift
+     - 3000
+     - 3000
+     - 4, 10 on ``rpt_*``
+
 - Configuration packets share the observation port, between sweeps. A
   packet sent inside a sweep is discarded and flagged.
-
-Report port
------------
-
-- The report port is on the east edge. The fabric bridge is far, so the
-  outputs are budgeted at 500 ps into 10 fF and ``rpt_tready`` arrives by
-  470 ps.
 - The host must take the report words. A report port held low stops the
   drain and any dump, and with them the next sweep.
+
+Hold margin at the ports
+------------------------
+
+The specification (section Port hold margin) asks every functional port
+path to keep 38 ps of hold slack at SS and 32 ps at FF, for the
+neighbours' clock spread about the mean arrival and for flat extraction.
+The SoC may use what is left beyond that for its own clock offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS (ps)
+     - FF (ps)
+   * - ``obs_tdata``, ``ref_tdata``
+     - +106.7
+     - +46.4
+   * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
+     - +117.9
+     - +52.5
+   * - ``rpt_tready``
+     - +148.2
+     - +58.0
+   * - ``rst_n``
+     - +105.9
+     - +52.7
+   * - ``scan_in``
+     - +101.4
+     - +47.5
+   * - ``obs_tready``, ``ref_tready``
+     - +146.1
+     - +75.2
+   * - ``rpt_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - +105.7
+     - +52.4
+   * - ``scan_out``
+     - +87.4
+     - +40.6
 
 Scan
 ----
 
 - ``scan_en`` is the shift enable and the clock-gate test enable. Hold it
   low in the functional mode.
-- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The flops have
-  only an inverted output, so a chain inverts a pattern on odd flop counts.
-  The chain lengths and inversions are listed in the scan report of the
-  final run.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 has 723
+  flops and chains 1 to 7 have 724. The flops have only an inverted output,
+  so chain 0 inverts a pattern and the others do not. Every chain shifted
+  clean in the gate-level shift simulation of run r14.
 - The SRAMs are in no chain and are not written during shift.
 
 Power
 -----
 
-- The block's supplies ``VDD`` and ``VSS`` are M9 straps at a 20 um pitch,
-  with M8 straps over the macro row only. Signals use M1 to M7 only, so the
-  SoC may route over the block on M8 away from the macro row and on M9
-  between the straps.
-- The static drop inside the block was 1.99% on VDD and 2.05% on VSS on
-  the workload's power, with the straps fed at the block's pins (run r13).
-- The static drop inside the block is part of the 3% budget per rail.
+- The supplies ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
+  and running the full height of the die. ``VSS`` straps are centred at
+  x = 4.66 um + n x 10.8 um (n = 0 to 18) and ``VDD`` straps at
+  x = 10.06 um + n x 10.8 um (n = 0 to 17). The SoC's M9 grid should land
+  on them at that pitch.
+- On the workload run at TT the block draws 53.9 mW, of which 37.5 mW is
+  the SRAMs' (run r14).
+- With the straps fed at the block's pins, the static drop inside the block
+  was 2.41% on ``VDD`` and 2.70% on ``VSS``, within the 3% budget per rail,
+  which the SoC's own drop adds to.
+
+Layers
+------
+
+- Signals use M1 to M7. M8 carries the via stacks under every strap and
+  the straps over the macro row, so the abstract blocks M1 to M8 over the
+  whole block.
+- On M9 the abstract holds only the supply straps. The SoC may route on M9
+  over the block between the straps, 3.8 um gaps at a 5.4 um pitch,
+  keeping the kit's M9 spacing. No layer above M9 is used.
+
+SRAM models
+-----------
+
+The seven SRAMs have a typical-only Liberty view. The block's timing
+derates them by 10% both ways, and their power is set by the sign-off
+configuration (2.5 mW and 1.5 mW a macro). Every timing, power and drop
+figure that involves an SRAM is therefore an estimate.
 
 Views
 -----
@@ -76,7 +233,7 @@ The views that the SoC reads against the layout are kept in ``views/``.
 together with the GDS, the netlist and the SPEF, and the sign-off command
 checks that each committed copy equals the one just built (Liberty figures
 within 1%). They must therefore be committed again after every change to
-the layout. The copies now in ``views/`` come from run r13.
+the layout. The copies now in ``views/`` come from run r14.
 
 .. list-table::
    :header-rows: 1
@@ -84,54 +241,35 @@ the layout. The copies now in ``views/`` come from run r13.
    * - File
      - Contents
    * - ``phlox_sed.lef``
-     - LEF abstract, with M1 to M9 obstructed over the whole block
+     - LEF abstract, with M1 to M8 blocked over the whole block and the
+       supply straps as M9 pins
    * - ``phlox_sed_SS.lib``, ``phlox_sed_TT.lib``, ``phlox_sed_FF.lib``
      - timing models, each written in a session of its own from the
        functional SDC without its port drivers
-   * - ``phlox_sed_func.sdc``, ``phlox_sed_shift.sdc``
-     - constraints of each mode, with the port budgets as numbers
+   * - ``phlox_sed_func_SS.sdc``, ``phlox_sed_func_FF.sdc``,
+       ``phlox_sed_shift_SS.sdc``, ``phlox_sed_shift_FF.sdc``
+     - constraints of each mode at each sign-off corner, with the port
+       budgets as plain numbers
    * - ``phlox_sed.pins``
-     - pin order: name, direction, edge, layer, centre and size in um, and
-       the index along the edge
-
-Pins on the south and north edges are counted west to east, and pins on the
-west and east edges south to north. Note that the abstract obstructs M8 and
-M9 as well, so routing over the block (see Power) needs an abstract that
-leaves those layers open between the straps.
+     - pin order
 
 Hand-off SDC
 ~~~~~~~~~~~~
 
 The block's own SDC counts each port budget from a register near the mean
 clock arrival, which the SoC cannot name. The hand-off SDC gives the same
-budgets against ``core_clk`` at the block's pin, with the mean arrival of
-run r13 (220.6 ps at SS, 138.1 ps at FF) added to the input budgets and
-subtracted from the output budgets. Setup takes the SS arrival. Hold takes
-the FF arrival on inputs and the SS arrival on outputs, which is the
-pessimistic choice at the other corner. Each number has its derivation in a
-comment.
+budgets against ``core_clk`` at the block's pin, with the mean arrival
+added to the input budgets and subtracted from the output budgets. The
+mean arrival differs by 76 ps between SS and FF, and a single number would
+show hold misses at the other corner, so each mode has one SDC for SS and
+one for FF. Each number has its derivation in a comment.
 
-We read the hand-off SDC back with the block's netlist and SPEF, in both
-modes at SS and FF. It loads without a warning, and the worst port slacks
-move against the block's own SDC by the same amount on every port group
-(in ps):
-
-=====  ======  ======  =======
-Check  Corner  Inputs  Outputs
-=====  ======  ======  =======
-setup  SS       +16.5    -16.5
-hold   SS       -66.0    -16.5
-setup  FF       -72.4    +72.4
-hold   FF       +10.1    -92.7
-=====  ======  ======  =======
-
-The 16.5 ps at SS is the distance from the mean arrival to the late arrival
-at the block's reference register, from which its own SDC counts. The
-larger steps are the 82.5 ps between the SS and FF mean arrivals. Note that
-the hand-off SDC therefore shows hold misses at the other corner: down to
--54.7 ps on ``scan_in`` at SS and -41.0 ps on ``rpt_tvalid``, ``rpt_tlast``
-and ``rpt_tuser`` at FF. The block meets its own budgets, which follow the
-tree at each corner, with at least 11.3 ps at SS and 6.5 ps at FF.
+``make views`` reads each SDC back with the block's netlist and SPEF at its
+corner. It loads without a warning, and every port group's worst slack
+moves against the block's own SDC by the same amount, +15.7 ps on inputs
+and -15.7 ps on outputs at SS, +9.4 ps and -9.4 ps at FF. That amount is
+the distance between the mean arrival and the arrival at the reference
+register of the block's SDC. The report is ``build/flow/reports/views_sdc.txt``.
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,51 +279,48 @@ in ``build/views/port_timing.txt``. For an input, the figures are the setup
 and hold that data needs at the pin. For an output, they are the late (max)
 and early (min) clock-to-output into the SDC's load. All count from
 ``core_clk`` at the block's pin. The block is timed on its netlist and SPEF
-with the SDC's derates and without port drivers, as the models are. The
-figures are from run r13, in ps, and the difference is the model less the
-block.
+with the SDC's derates and without port drivers. The figures are from run
+r14, in ps, and the difference is the model less the block.
 
 ======================  ======  ========  ========  =======  ========  ========  =======
 Port group              Figure  SS model  SS block  SS diff  FF model  FF block  FF diff
 ======================  ======  ========  ========  =======  ========  ========  =======
-obs_tdata               setup       -0.3      15.1    -15.4     -25.6     -16.3     -9.3
-obs_tdata               hold       160.0     171.8    -11.8     105.5     113.5     -8.0
-obs_tvalid/tlast/tuser  setup      241.3     268.2    -26.9     126.4     142.8    -16.4
-obs_tvalid/tlast/tuser  hold       150.3     161.2    -10.9      99.1     106.5     -7.3
-obs_tready              max        539.1     565.9    -26.8     320.0     335.9    -15.9
-obs_tready              min        511.8     333.9    177.9     307.8     197.6    110.2
-ref_tdata               setup       11.6      27.5    -15.9     -21.5     -11.9     -9.6
-ref_tdata               hold       125.7     138.2    -12.4      94.0     101.8     -7.8
-ref_tvalid/tlast        setup      193.7     218.3    -24.6     102.5     117.7    -15.2
-ref_tvalid/tlast        hold       111.4     124.5    -13.1      86.7      94.8     -8.1
-ref_tready              max        510.4     541.1    -30.7     301.6     319.4    -17.8
-ref_tready              min        496.9     316.2    180.6     297.7     190.6    107.1
-rpt_tready              setup       90.2     109.6    -19.4      48.0      60.5    -12.5
-rpt_tready              hold       130.1     142.4    -12.3      98.1     106.2     -8.1
-rpt_tdata               max        354.0     371.6    -17.7     212.3     222.9    -10.6
-rpt_tdata               min        311.6     280.4     31.2     193.9     175.6     18.3
-rpt_tvalid/tlast/tuser  max        408.3     428.7    -20.4     244.8     257.1    -12.2
-rpt_tvalid/tlast/tuser  min        301.3     272.6     28.7     187.9     170.6     17.3
-rst_n                   setup      -37.5     -26.3    -11.2     -36.4     -28.9     -7.5
-rst_n                   hold       118.6     130.6    -12.0      87.0      94.8     -7.8
-scan_in                 setup      -40.1     -25.3    -14.8     -35.1     -25.3     -9.8
-scan_in                 hold       139.4     151.1    -11.7      94.1     101.8     -7.7
-scan_out                max        414.2     434.9    -20.7     247.9     260.3    -12.4
-scan_out                min        319.8     290.3     29.5     192.4     175.4     17.0
+obs_tdata               setup       78.0      97.4    -19.4      16.8      28.3    -11.5
+obs_tdata               hold        38.5      55.1    -16.6      48.5      58.4     -9.9
+obs_tvalid/tlast/tuser  setup      274.9     303.1    -28.2     135.1     152.0    -16.9
+obs_tvalid/tlast/tuser  hold        24.5      41.1    -16.6      40.6      51.1    -10.5
+obs_tready              max        529.5     562.8    -33.3     315.3     334.7    -19.4
+obs_tready              min        504.3     308.4    195.9     304.5     186.8    117.7
+ref_tdata               setup       62.2      80.5    -18.3      11.0      21.9    -10.9
+ref_tdata               hold        36.3      52.4    -16.1      46.9      57.0    -10.1
+ref_tvalid/tlast        setup      255.6     283.4    -27.8     149.7     167.7    -18.0
+ref_tvalid/tlast        hold        59.3      73.5    -14.2      47.7      57.6     -9.9
+ref_tready              max        576.8     605.7    -28.8     343.2     360.3    -17.1
+ref_tready              min        564.2     335.5    228.7     338.5     200.0    138.5
+rpt_tready              setup      167.6     190.4    -22.8      89.0     104.8    -15.8
+rpt_tready              hold        29.4      43.4    -14.0      38.5      49.1    -10.6
+rpt_tdata               max        337.6     354.4    -16.9     201.0     211.0    -10.0
+rpt_tdata               min        309.1     278.6     30.5     187.2     170.4     16.7
+rpt_tvalid/tlast/tuser  max        409.7     430.2    -20.5     245.6     257.8    -12.3
+rpt_tvalid/tlast/tuser  min        312.5     284.2     28.2     189.5     173.0     16.5
+rst_n                   setup       47.5      62.1    -14.6      10.4      19.3     -9.0
+rst_n                   hold        40.3      55.3    -15.0      42.3      51.5     -9.2
+scan_in                 setup       18.3      35.8    -17.5     -13.0      -2.8    -10.2
+scan_in                 hold        43.1      58.7    -15.6      46.1      56.2    -10.0
+scan_out                max        321.9     337.9    -16.1     189.8     199.3     -9.5
+scan_out                min        290.5     261.0     29.5     174.8     158.8     16.1
 ======================  ======  ========  ========  =======  ========  ========  =======
 
-- ``write_timing_model`` leaves the SDC's derates out of the models.
-  Without them the block's input figures equal the SS model's within
-  0.1 ps. With them, the models ask 7 to 27 ps less setup and 7 to 13 ps
-  less hold than the block. The SoC must keep that margin at the block's
-  inputs, because a top-level derate does not act on a setup or hold
-  constraint.
-- The models' late clock-to-output is 11 to 31 ps shorter than the
-  block's. The SoC's own late derate on the arc covers most of it.
+- ``write_timing_model`` leaves the SDC's derates out of the models, so
+  they ask 9 to 28 ps less setup and 9 to 17 ps less hold than the block.
+  The SoC must keep that margin at the block's inputs, because a top-level
+  derate does not act on a setup or hold constraint.
+- The models' late clock-to-output is 10 to 33 ps shorter than the
+  block's. The SoC's own late derate on the arc covers part of it.
 - The models have one clock-to-output arc, the late one, which the SoC's
-  timer also takes for hold. The block's early clock-to-output is 17 to
-  31 ps shorter on the report and scan outputs, and 107 to 181 ps shorter
-  on ``obs_tready`` and ``ref_tready``, whose earliest paths start at
-  other registers. Hold at the receivers of these outputs must be checked
-  against the block's early figures above (at FF, 197.6 ps on
-  ``obs_tready`` and 190.6 ps on ``ref_tready``), not against the models.
+  timer also takes for hold. The block's early clock-to-output is 16 to
+  31 ps shorter on the report and scan outputs, and 118 to 229 ps shorter
+  on ``obs_tready`` and ``ref_tready``, whose earliest paths start at other
+  registers. Hold at the receivers of these outputs must be checked against
+  the block's early figures above (at FF, 186.8 ps on ``obs_tready`` and
+  200.0 ps on ``ref_tready``), not against the models.

@@ -29,8 +29,8 @@ the block has no hardened level below it, and no fault is listed.
 The final DEF and netlist of this run are byte for byte those of r11. The
 two GDS files differ in their bytes. A GDS stream carries its write time,
 and the difference was not examined further. The figures, the worst paths
-and the picture are those of run r11 (``r11_signed_off_figures.rst``,
-``r11_routed.png``).
+and the picture are those of run r11 (its record, "Run 11: clean make
+signoff with every check passing", and its picture).
 
 Still open: the locked planned cell count (``lock:cells`` in
 ``signoff/pending``), 2.6 ps of hold margin at FF, no post-route ECO stage,

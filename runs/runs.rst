@@ -4,7 +4,7 @@ Phlox-SED runs
 One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
-beside this table. ``signoff.csv`` holds the main figures of run r13, as
+beside this table. ``signoff.csv`` holds the main figures of run r14, as
 ``signoff run --record`` wrote them, and later sign-off runs are compared
 with it.
 
@@ -151,3 +151,18 @@ with it.
      - 0 router, 0 deck
      - 43,922
      - 6,223
+   * - r14
+     - 9e79b06
+     - GDS with the designed pin order and the port hold margin, SIGNOFF
+       PASS in the working tree
+     - +41.3
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 deck
+     - 44,768
+     - 6,283
+
+Run r13's router markers and the nets its ECO stage patched are analysed
+on that run's databases in the record "Run 13: router DRC markers and the
+nets the ECO rewrote".

@@ -9,52 +9,59 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Routed block](runs/r13_routed.png)
+![Final block](runs/r14_units.png)
 
-The picture shows the metals of the routed block of run r13: the macro row
-along the north edge with the averagers in the channels of their macro
-pairs, the logic band below it, and the M9 supply straps.
+The picture shows the final database of run r14: the seven SRAM macros in
+a row along the north edge, each unit's cells in its own colour, the
+signal pins on the west, east and south edges, and the M9 supply straps.
+The metal picture of each routed run stays with its run record.
 
-**Status: signed off.** Run r13, a `make signoff` from a clean checkout of
-commit 5c5efb6, ended in SIGNOFF PASS for both modes (28 checks passed,
-six not applicable, the record check among them because the run wrote
-the record), and every one of the project's own checks passed.
-Run r12 had signed off the flow without the post-route ECO stage.
+**Status: signed off.** Run r14, a `make signoff` flow in the working tree
+with the designed pin order and the port hold margin, ended in SIGNOFF PASS
+for both modes (29 checks passed, five not applicable), and every one of
+the project's own checks passed. A clean checkout has not yet been run with
+these changes.
 
 The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
-5,432 um2 of standard cells, the seven SRAMs take 9,129 um2, and 54%
-utilization at 1.5:1 gives a core of 202.23 x 133.92 um and a die of
-206.55 x 138.24 um. A later RTL change needs a reason from a report, a
-review or a failing test.
+5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
+outline is fixed at the freeze: a core of 202.23 x 133.92 um and a die of
+206.55 x 138.24 um (28,553 um2), which give 54.0% utilization at 1.5:1. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the sign-off command on the GDS of run r13 (a clean
-`make signoff` of commit 5c5efb6, RTL 9e79b06) unless the last column says
-otherwise.
+Figures are from the sign-off command on the GDS of run r14 unless the
+last column says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +49.7 ps at SS | r13 |
-| Hold | every corner | +11.3 ps at SS, +10.2 ps at TT, +6.5 ps at FF | r13 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 257.6 / 60.6 ps at SS, 168.6 / 48.4 ps at FF | r13, `make clock-report` |
-| Outline | 1.5:1, 54% | core 202.23 x 133.92 um (1.510), 54.0% at the floorplan | r13, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r13 |
-| Static IR drop | 3% per rail | 1.99% VDD, 2.05% VSS | r13 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 243.3 ps at FF against 320 | r13 |
-| DRC | no class beyond a stock block's | none | r13 |
-| SLVT share | at most 35% of cells | 21.0% | r13, `check_vt.tcl` |
-| Cycles per sweep pair less sorter depth | at most 2064 | 2064 (2112 at depth 48) | r13 |
-| Latency | at most 20 cycles | 18 | r13 |
-| Cells | about 50,000 placed | 43,922 placed, 6,223 um2, 57.1% of the core | r13 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r13, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r13, `make xsim` |
-| Coverage | 90% of lines and branches | passed | r13 |
-| Mutants | 85% of 30, 70% of 20 in control | passed (one survivor, see below) | r13 |
-| Power | no limit | 53.7 mW on the workload run at TT (SRAMs 37.5 mW) | r13 |
+| Clock | 941 ps at SS | setup WNS +41.3 ps at SS | r14 |
+| Hold | every corner | +28.1 ps at SS, +16.9 ps at TT, +9.8 ps at FF | r14 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +87.4 ps at SS, +40.6 ps at FF | r14 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 246.3 / 63.4 ps at SS, 164.5 / 51.8 ps at FF | r14, `make clock-report` |
+| Mean clock arrival at the port registers | none | 205.8 ps at SS, 156.7 ps at TT, 130.2 ps at FF | r14 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r14, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r14 |
+| Static IR drop | 3% per rail | 2.41% VDD, 2.70% VSS | r14 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 249.0 ps at FF against 320 | r14 |
+| DRC | no class beyond a stock block's | none | r14 |
+| SLVT share | at most 35% of cells | 20.6% | r14, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r14 |
+| Latency | at most 20 cycles | 18 | r14 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,768 placed, 6,283 um2, 57.3% of the core; 42,684 synthesized | r14 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r14, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r14, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r14 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r14 |
+| Hand-off views | equal to the ones built | LEF, three Liberty models, four SDC files and the pin order equal | r14 (rebuilt, `--record` run) |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r14 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
-(timing derated by 10%), and are estimates to that extent.
+(timing derated by 10%), and are estimates to that extent. In the workload
+run each input beat has a 1.5% chance of a gap of one to three cycles
+before it, on each port, and `rpt_tready` drops for one to three cycles
+with a 2% chance in each cycle. The pairs next to a configuration, mask or
+dump packet, and the first sweep, are not measured.
 
 ## Layout of the repository
 
@@ -103,13 +110,23 @@ Each stage keeps a hash of its inputs and restarts only when they change.
 runs on the machine: 56 for the flow (31 in routing, 16 in the ECO stage)
 and 18 for the sign-off command and the own checks. Between the flow and
 the sign-off command it runs `make views`, because the sign-off command
-compares the committed views in `views/` with the built ones. On r13's
-database `make views` took 10 minutes at four threads. Besides
+compares the committed views in `views/` with the built ones. On r14's
+database `make views` took 10 minutes at eight threads. Besides
 `signoff run signoff/phlox_sed.toml` (every group, both modes) it runs the
 project's own checks on the final database: insertion delay and skew at SS
 and FF, the scan shift simulation, the four-state reset simulation, the Vt
 mix, and utilization and pin sides. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv` after a change that moves the main figures.
+
+`make views` writes every hand-off view into `build/views`: the GDS, the
+netlist and the SPEF (never committed), the LEF abstract, the Liberty
+models at SS, TT and FF, the SDC of each mode at SS and FF, the pin order
+and the port timing of the models against the block. After any change to
+the layout, the text views are copied into `views/` and committed with it:
+
+```
+cp build/views/phlox_sed.lef build/views/phlox_sed.pins build/views/phlox_sed_*.lib build/views/phlox_sed_*.sdc views/
+```
 
 ## Test command
 
@@ -131,23 +148,33 @@ threads.
 
 ## Open items
 
-- The locked planned size (100,000 cells) is twice the plan's 50,000, so
-  the size check's bar is looser than the plan's. It stands in
-  `signoff/pending` as `lock:cells`.
-- Hold at FF has 6.5 ps of margin, on the spectrum data inputs.
-- The ECO stage takes about 16 minutes, most of it in router passes
-  over the whole die, and it routes the clock root nets again (run r13).
+Nothing stands in `signoff/pending` or `tb/pending`. These points are
+known and left as they are:
+
+- One mutant survives: the term `port_open & ~reset_q` stuck at 1 in
+  `sed_axis_in` (`tready_steady`). It only reloads the port register's
+  state bank with the values it holds, so no port or register shows it.
+  The Phlox-SED specification, section Clocking, reset and scan, gives the
+  reason. The sign-off's own equivalence search on it timed out, so it is
+  not proved equivalent there.
+- The Liberty models leave out the block's derates, so they ask 9 to 28 ps
+  less input setup and 9 to 17 ps less hold than the block. They carry only
+  the late clock-to-output, which the SoC's timer also takes for hold, and
+  the early one is up to 229 ps shorter on `obs_tready` and `ref_tready`.
+  The integration notes (section Views) give the block's own figures.
+- The port hold repair puts two hold buffers ahead of every load of
+  `rpt_tready`, whose path into the obs port's stall register keeps
+  +47.3 ps of setup at SS (run r14).
+- The static drop on VSS is 2.70% against 3%, at a clock leaf buffer in the
+  channel between the `u_avg_obs` macros (run r14).
+- The ECO stage takes about 16 minutes, most of it in router passes over
+  the whole die, and it routes the clock root nets again. Its router patched
+  two nets outside its reroute set in run r13, each by one shape, and
+  OpenROAD's own DRC check reports 566 markers on r13's final database,
+  none of them a width, spacing or corner error in the merged metal (run
+  record r13, router markers). The spacing markers rest on a direct
+  measurement of the GDS, not on the deck.
 - The power grid has M8 straps over the macros only, not the plan's full
   M8 mesh, because pdngen cannot join the parallel M2 rails and M8 (run r01).
-- One mutant survives: an inverted gate-enable term in the reference port
-  register (`sed_axis_in`, `tready_steady`) that only opens a clock gate in
-  more cycles, which no port shows. It is not proved equivalent.
-- The views in `views/` were built from run r13's database and have not
-  yet been through a whole `make signoff`. The Liberty models leave out
-  the block's derates (up to 27 ps of input setup) and carry only the late
-  clock-to-output, which overstates the early one by up to 181 ps on
-  `obs_tready` and `ref_tready`. The hand-off SDC's hold budgets are
-  pessimistic at the other corner and show misses of up to 55 ps there.
-  The figures are in the Phlox-SED integration notes, section Views.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
