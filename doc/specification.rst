@@ -222,6 +222,17 @@ sorter, ``16 + D`` idle cycles, so beat 0 of the next sweep is joined
 ``17 + D`` cycles after beat 2047. A sweep pair therefore takes
 ``2048 + 16 + D = 2064 + D`` cycles, 2112 at ``D = 48``.
 
+A withheld input beat or report word stalls the whole pipeline for one
+cycle, so it does not lengthen the pair beyond the cycles withheld. The
+testbench's sustained workload measures this with random input gaps (each
+beat, on each port, has a 1.5% chance of one to three idle cycles before
+it) and report backpressure (``rpt_tready`` drops for one to three cycles
+with a 2% chance in each cycle), bit-exact against the model. Of 81,309
+cycles, 4,347 were withheld, and each of the 20 sweep pairs measured took
+2112 cycles once the withheld cycles are taken off, 2064 plus the depth of
+48 (run r14). The first sweep and the pairs next to a configuration, mask
+or dump packet are not measured.
+
 Stall
 ~~~~~
 
