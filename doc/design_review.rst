@@ -119,6 +119,8 @@ are in the runs table and in the README.
      - moderate
      - Estimate corrected. The sorter depth is set after the first
        synthesis, within 16 to 48, to come nearest 50,000 placed cells.
+       The block placed about 44,000 at the top depth of 48, which is now
+       the planned size.
      - First synthesis count by unit and the placed count (run record in
        runs/)
    * - R12

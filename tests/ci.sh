@@ -22,9 +22,11 @@ step() {
   fi
 }
 
-# LOCK, BENCH, COVERAGE, MUTANTS AND GOALS
+# LOCK, BENCH, COVERAGE AND MUTANTS
+# The goals wait for the full sign-off, because the die-area goal needs a
+# layout. The bench itself fails on a cycles-per-pair or latency miss.
 step lock signoff lock
-step function signoff run signoff/phlox_sed.toml --only lock,design,bench,coverage,mutants,goals -j "$CORES" \
+step function signoff run signoff/phlox_sed.toml --only lock,design,bench,coverage,mutants -j "$CORES" \
   --out build/signoff/ci_function
 
 # FLOW THROUGH PLACEMENT

@@ -135,13 +135,15 @@ make ci
 ```
 
 It runs `signoff lock`, `signoff run --only
-lock,design,bench,coverage,mutants,goals`,
+lock,design,bench,coverage,mutants`,
 the flow through detailed placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
 the floorplan and scan check (`flow/scripts/check_floorplan.tcl`), the scan
 shift simulation (`make scan-sim`) and the four-state reset simulation
-(`make xsim`). It
+(`make xsim`). The goals are left to the full sign-off, because the
+die-area goal needs a layout, and the testbench itself fails on a
+cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
 clone of commit 5c5efb6 with an empty HOME it took 14 minutes at three
 threads.
