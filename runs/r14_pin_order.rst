@@ -62,6 +62,16 @@ placement is now ``rpt_tready`` into the report output register, 16 ps
 less than before with ideal clocks, with no overflow and timing met, so we
 went on to routing.
 
+Fixed outline
+-------------
+
+The floorplan now takes the die (0 0 206.55 138.24) and core (2.16 2.16
+204.39 136.08) of the RTL freeze as settings and reports the utilization
+that they give, 54.04%. ``check_floorplan.tcl`` holds those numbers. It was
+seen to fail on a copy of the floorplan whose die was widened to 208.71 um
+(``FAIL frozen outline``) and on a changed ``DIE_AREA`` setting (``FAIL
+outline settings``).
+
 Port hold margin
 ----------------
 
