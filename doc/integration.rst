@@ -4,7 +4,8 @@ Phlox-SED integration notes
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from the
-sign-off of run r14 unless another run is named.
+sign-off of run r16, the release run, unless another run is named. Run
+r16 signed off the layout that run r15 built from a clean checkout.
 
 Pins
 ----
@@ -56,21 +57,21 @@ scan shift the clock runs at 100 MHz.
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 246.3 ps
+     - 245.9 ps
      - not reported
-     - 164.5 ps
+     - 164.3 ps
    * - Skew over all sinks (limit 80 ps)
-     - 63.4 ps
+     - 62.9 ps
      - not reported
-     - 51.8 ps
+     - 51.6 ps
    * - Mean arrival at the registers
-     - 205.7 ps
+     - 205.6 ps
      - 156.2 ps
      - 129.6 ps
    * - Mean arrival at the port registers (409 flops)
-     - 205.8 ps
-     - 156.7 ps
-     - 130.2 ps
+     - 206.0 ps
+     - 156.8 ps
+     - 130.3 ps
 
 Insertion delay and skew are the project's clock report (``make
 clock-report``) over flops, clock gates and SRAMs. The arrivals are the
@@ -87,7 +88,7 @@ Reset
   units reset.
 - After reset the mask macros are cleared, and both spectrum ports stay
   closed until that ends, about 260 cycles. In the four-state reset
-  simulation of run r14 both ``tready`` outputs first rose on edge 264.
+  simulation of run r16 both ``tready`` outputs first rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
   ``tlast`` and recovers from a port that misses a whole ``tlast``, but it
@@ -158,28 +159,28 @@ The SoC may use what is left beyond that for its own clock offsets.
      - SS (ps)
      - FF (ps)
    * - ``obs_tdata``, ``ref_tdata``
-     - +106.7
-     - +46.4
-   * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
-     - +117.9
-     - +52.5
-   * - ``rpt_tready``
-     - +148.2
-     - +58.0
-   * - ``rst_n``
      - +105.9
-     - +52.7
+     - +45.6
+   * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
+     - +117.8
+     - +52.2
+   * - ``rpt_tready``
+     - +148.6
+     - +57.9
+   * - ``rst_n``
+     - +106.4
+     - +53.0
    * - ``scan_in``
-     - +101.4
-     - +47.5
+     - +101.1
+     - +46.5
    * - ``obs_tready``, ``ref_tready``
-     - +146.1
-     - +75.2
+     - +146.4
+     - +75.7
    * - ``rpt_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +105.7
-     - +52.4
+     - +105.4
+     - +52.5
    * - ``scan_out``
-     - +87.4
+     - +86.9
      - +40.6
 
 Scan
@@ -190,7 +191,7 @@ Scan
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 has 723
   flops and chains 1 to 7 have 724. The flops have only an inverted output,
   so chain 0 inverts a pattern and the others do not. Every chain shifted
-  clean in the gate-level shift simulation of run r14.
+  clean in the gate-level shift simulation of run r16.
 - The SRAMs are in no chain and are not written during shift.
 
 Power
@@ -202,9 +203,9 @@ Power
   x = 10.06 um + n x 10.8 um (n = 0 to 17). The SoC's M9 grid should land
   on them at that pitch.
 - On the workload run at TT the block draws 53.9 mW, of which 37.5 mW is
-  the SRAMs' (run r14).
+  the SRAMs'.
 - With the straps fed at the block's pins, the static drop inside the block
-  was 2.41% on ``VDD`` and 2.70% on ``VSS``, within the 3% budget per rail,
+  was 2.42% on ``VDD`` and 2.70% on ``VSS``, within the 3% budget per rail,
   which the SoC's own drop adds to.
 
 Layers
@@ -233,7 +234,7 @@ The views that the SoC reads against the layout are kept in ``views/``.
 together with the GDS, the netlist and the SPEF, and the sign-off command
 checks that each committed copy equals the one just built (Liberty figures
 within 1%). They must therefore be committed again after every change to
-the layout. The copies now in ``views/`` come from run r14.
+the layout. The copies now in ``views/`` come from run r15's database.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +268,7 @@ one for FF. Each number has its derivation in a comment.
 ``make views`` reads each SDC back with the block's netlist and SPEF at its
 corner. It loads without a warning, and every port group's worst slack
 moves against the block's own SDC by the same amount, +15.7 ps on inputs
-and -15.7 ps on outputs at SS, +9.4 ps and -9.4 ps at FF. That amount is
+and -15.4 ps on outputs at SS, +9.5 ps and -9.5 ps at FF (within 0.1 ps). That amount is
 the distance between the mean arrival and the arrival at the reference
 register of the block's SDC. The report is ``build/flow/reports/views_sdc.txt``.
 
@@ -280,35 +281,35 @@ and hold that data needs at the pin. For an output, they are the late (max)
 and early (min) clock-to-output into the SDC's load. All count from
 ``core_clk`` at the block's pin. The block is timed on its netlist and SPEF
 with the SDC's derates and without port drivers. The figures are from run
-r14, in ps, and the difference is the model less the block.
+r16, in ps, and the difference is the model less the block.
 
 ======================  ======  ========  ========  =======  ========  ========  =======
 Port group              Figure  SS model  SS block  SS diff  FF model  FF block  FF diff
 ======================  ======  ========  ========  =======  ========  ========  =======
-obs_tdata               setup       78.0      97.4    -19.4      16.8      28.3    -11.5
-obs_tdata               hold        38.5      55.1    -16.6      48.5      58.4     -9.9
-obs_tvalid/tlast/tuser  setup      274.9     303.1    -28.2     135.1     152.0    -16.9
-obs_tvalid/tlast/tuser  hold        24.5      41.1    -16.6      40.6      51.1    -10.5
-obs_tready              max        529.5     562.8    -33.3     315.3     334.7    -19.4
-obs_tready              min        504.3     308.4    195.9     304.5     186.8    117.7
-ref_tdata               setup       62.2      80.5    -18.3      11.0      21.9    -10.9
-ref_tdata               hold        36.3      52.4    -16.1      46.9      57.0    -10.1
-ref_tvalid/tlast        setup      255.6     283.4    -27.8     149.7     167.7    -18.0
-ref_tvalid/tlast        hold        59.3      73.5    -14.2      47.7      57.6     -9.9
-ref_tready              max        576.8     605.7    -28.8     343.2     360.3    -17.1
-ref_tready              min        564.2     335.5    228.7     338.5     200.0    138.5
-rpt_tready              setup      167.6     190.4    -22.8      89.0     104.8    -15.8
-rpt_tready              hold        29.4      43.4    -14.0      38.5      49.1    -10.6
-rpt_tdata               max        337.6     354.4    -16.9     201.0     211.0    -10.0
-rpt_tdata               min        309.1     278.6     30.5     187.2     170.4     16.7
-rpt_tvalid/tlast/tuser  max        409.7     430.2    -20.5     245.6     257.8    -12.3
-rpt_tvalid/tlast/tuser  min        312.5     284.2     28.2     189.5     173.0     16.5
-rst_n                   setup       47.5      62.1    -14.6      10.4      19.3     -9.0
-rst_n                   hold        40.3      55.3    -15.0      42.3      51.5     -9.2
-scan_in                 setup       18.3      35.8    -17.5     -13.0      -2.8    -10.2
-scan_in                 hold        43.1      58.7    -15.6      46.1      56.2    -10.0
-scan_out                max        321.9     337.9    -16.1     189.8     199.3     -9.5
-scan_out                min        290.5     261.0     29.5     174.8     158.8     16.1
+obs_tdata               setup       78.1      97.5    -19.4      16.9      28.4    -11.5
+obs_tdata               hold        39.6      56.2    -16.6      49.1      59.0     -9.9
+obs_tvalid/tlast/tuser  setup      273.1     301.2    -28.2     134.1     150.9    -16.8
+obs_tvalid/tlast/tuser  hold        25.1      41.7    -16.6      40.7      51.2    -10.5
+obs_tready              max        529.3     562.1    -32.8     314.9     334.0    -19.1
+obs_tready              min        503.9     308.9    195.1     304.0     187.1    116.9
+ref_tdata               setup       65.0      83.5    -18.5      12.2      23.3    -11.0
+ref_tdata               hold        36.6      52.7    -16.1      47.2      57.2    -10.1
+ref_tvalid/tlast        setup      253.5     281.3    -27.8     142.5     160.2    -17.7
+ref_tvalid/tlast        hold        58.7      73.0    -14.3      48.1      58.0     -9.8
+ref_tready              max        575.0     603.7    -28.7     341.3     358.4    -17.0
+ref_tready              min        562.9     336.4    226.5     337.6     200.2    137.4
+rpt_tready              setup      166.3     189.2    -22.8      89.4     105.2    -15.8
+rpt_tready              hold        29.5      43.4    -14.0      38.5      49.0    -10.6
+rpt_tdata               max        337.4     354.3    -16.8     200.9     210.9    -10.0
+rpt_tdata               min        309.0     278.6     30.4     187.1     170.3     16.7
+rpt_tvalid/tlast/tuser  max        409.2     429.6    -20.4     245.3     257.5    -12.2
+rpt_tvalid/tlast/tuser  min        312.3     284.1     28.2     189.4     172.9     16.5
+rst_n                   setup       47.9      62.5    -14.6      11.0      20.0     -9.0
+rst_n                   hold        40.1      55.1    -15.0      41.9      51.0     -9.2
+scan_in                 setup       18.7      36.1    -17.4     -12.7      -2.6    -10.2
+scan_in                 hold        43.7      58.8    -15.1      46.9      57.0    -10.2
+scan_out                max        321.6     337.6    -16.1     189.6     199.1     -9.5
+scan_out                min        290.2     260.8     29.5     174.7     158.6     16.1
 ======================  ======  ========  ========  =======  ========  ========  =======
 
 - ``write_timing_model`` leaves the SDC's derates out of the models, so
@@ -319,8 +320,8 @@ scan_out                min        290.5     261.0     29.5     174.8     158.8 
   block's. The SoC's own late derate on the arc covers part of it.
 - The models have one clock-to-output arc, the late one, which the SoC's
   timer also takes for hold. The block's early clock-to-output is 16 to
-  31 ps shorter on the report and scan outputs, and 118 to 229 ps shorter
+  30 ps shorter on the report and scan outputs, and 117 to 227 ps shorter
   on ``obs_tready`` and ``ref_tready``, whose earliest paths start at other
   registers. Hold at the receivers of these outputs must be checked against
-  the block's early figures above (at FF, 186.8 ps on ``obs_tready`` and
-  200.0 ps on ``ref_tready``), not against the models.
+  the block's early figures above (at FF, 187.1 ps on ``obs_tready`` and
+  200.2 ps on ``ref_tready``), not against the models.

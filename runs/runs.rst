@@ -162,6 +162,27 @@ with it.
      - 0 router, 0 deck
      - 44,768
      - 6,283
+   * - r15
+     - 9e79b06
+     - GDS from a clean checkout, SIGNOFF FAIL on the rebuilt views only
+     - +37.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 deck
+     - 44,768
+     - 6,283
+   * - r16
+     - 9e79b06
+     - release run on r15's build with its views committed, SIGNOFF PASS
+       and release
+     - +37.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 deck
+     - 44,768
+     - 6,283
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the
