@@ -9,18 +9,22 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Final block](runs/r14_units.png)
+![Final block](runs/r15_units.png)
 
-The picture shows the final database of run r14: the seven SRAM macros in
+The picture shows the final database of run r15: the seven SRAM macros in
 a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: signed off.** Run r14, a `make signoff` flow in the working tree
-with the designed pin order and the port hold margin, ended in SIGNOFF PASS
-for both modes (29 checks passed, five not applicable), and every one of
-the project's own checks passed. A clean checkout has not yet been run with
-these changes.
+**Status: release 1.0, signed off at commit 4872bc5 (tag `v1.0`).** Run
+r15 built the block from a clean checkout of commit f8012a1 and failed only
+the comparison of the committed views, which came from an earlier build of
+the same inputs (see Open items). Commit 4872bc5 holds r15's views and
+changes nothing else that the build reads. In r15's checkout at that
+commit, run r16 ran `make signoff` (every flow stage up to date, the views
+built again) and then `signoff run signoff/phlox_sed.toml --release`. Both
+ended in SIGNOFF PASS for both modes, with `signoff/pending` and
+`tb/pending` empty, and every one of the project's own checks passed.
 
 The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
 5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
@@ -30,31 +34,31 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the sign-off command on the GDS of run r14 unless the
-last column says otherwise.
+Figures are from the release run r16 on the GDS of run r15 unless the last
+column says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +41.3 ps at SS | r14 |
-| Hold | every corner | +28.1 ps at SS, +16.9 ps at TT, +9.8 ps at FF | r14 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +87.4 ps at SS, +40.6 ps at FF | r14 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 246.3 / 63.4 ps at SS, 164.5 / 51.8 ps at FF | r14, `make clock-report` |
-| Mean clock arrival at the port registers | none | 205.8 ps at SS, 156.7 ps at TT, 130.2 ps at FF | r14 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r14, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r14 |
-| Static IR drop | 3% per rail | 2.41% VDD, 2.70% VSS | r14 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 249.0 ps at FF against 320 | r14 |
-| DRC | no class beyond a stock block's | none | r14 |
-| SLVT share | at most 35% of cells | 20.6% | r14, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r14 |
-| Latency | at most 20 cycles | 18 | r14 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,768 placed, 6,283 um2, 57.3% of the core; 42,684 synthesized | r14 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r14, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r14, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r14 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r14 |
-| Hand-off views | equal to the ones built | LEF, three Liberty models, four SDC files and the pin order equal | r14 (rebuilt, `--record` run) |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r14 |
+| Clock | 941 ps at SS | setup WNS +37.9 ps at SS | r16 |
+| Hold | every corner | +28.0 ps at SS, +16.9 ps at TT, +9.7 ps at FF | r16 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +86.9 ps at SS, +40.6 ps at FF | r16 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 245.9 / 62.9 ps at SS, 164.3 / 51.6 ps at FF | r16, `make clock-report` |
+| Mean clock arrival at the port registers | none | 206.0 ps at SS, 156.8 ps at TT, 130.3 ps at FF | r16 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r16, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r16 |
+| Static IR drop | 3% per rail | 2.42% VDD, 2.70% VSS | r16 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 244.7 ps at FF against 320 | r16 |
+| DRC | no class beyond a stock block's | none | r16 |
+| SLVT share | at most 35% of cells | 20.6% | r16, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r16 |
+| Latency | at most 20 cycles | 18 | r16 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,768 placed, 6,283 um2, 57.3% of the core; 42,684 synthesized | r16 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r16, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r16, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r16 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r16 |
+| Hand-off views | equal to the ones built | LEF, three Liberty models, four SDC files and the pin order equal | r16 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r16 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -62,6 +66,44 @@ run each input beat has a 1.5% chance of a gap of one to three cycles
 before it, on each port, and `rpt_tready` drops for one to three cycles
 with a 2% chance in each cycle. The pairs next to a configuration, mask or
 dump packet, and the first sweep, are not measured.
+
+### What release 1.0 checked and what it did not
+
+The release run judged every group of the sign-off command in both modes:
+the testbench on the RTL and the gate-level netlist, coverage and mutants,
+equivalence of the RTL, the synthesized netlist and the layout netlist,
+clock-domain crossings, setup and hold at SS, TT and FF with extracted
+parasitics and 5% OCV, port budgets and skew at the port registers, slew,
+capacitance and fanout, placement, routing, the power grid and static IR
+drop, DRC, LVS, the goals, the record and the rebuilt views. The project's
+own checks covered insertion delay and skew at SS and FF, the scan shift
+simulation through every chain, the four-state reset simulation, the Vt
+mix and the floorplan and scan targets. These were not checked, or only
+in part:
+
+- DRC: the deck ran on 59 of the die's 294 windows, and the 17 rules that
+  stock blocks break (16,435 markers) are not judged. OpenROAD's own DRC
+  markers were classified only on run r13's database.
+- LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins and no device was extracted. The SRAMs are black boxes
+  taken as their LEF pins.
+- Equivalence: compared with `scan_en` at 0 only and without the
+  `scan_out` ports; 60 of 18,675 compare points rest on 20,000 random
+  cycles instead of a proof.
+- Crossings: the shift mode only shifts the chains and was not searched.
+- Power and drop: the activity comes from a simulation without cell
+  delays, so glitch power is left out, and the SRAMs' power is the
+  configured 2.5 and 1.5 mW. The drop is static, with the supplies ideal at
+  the block's M9 pins.
+- Timing: one set of RC rules serves the slow and the fast corner, and
+  paths through the SRAMs rest on their typical-only views.
+- Mutants: two mutants were set aside by the command's rule without proof,
+  and one survives (see Open items).
+- Flat timing across a hierarchy does not apply to a flat block, and no
+  [[fault]] is configured.
+- The Liberty models leave out the derates and the early clock-to-output
+  (see Open items). Their agreement with the block is shown in the
+  integration notes, not checked by the command.
 
 ## Layout of the repository
 
@@ -74,7 +116,7 @@ dump packet, and the first sweep, are not measured.
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | runs table, run records, pictures |
 | `tests/` | the CI steps |
-| `views/` | hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of each mode, pin order |
+| `views/` | hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of each mode at SS and FF, pin order |
 
 ## Tools
 
@@ -106,9 +148,9 @@ make signoff         # everything to GDS, then signoff and the own checks
 
 Each stage keeps a hash of its inputs and restarts only when they change.
 `build/` may be a link to a cache folder. From an empty build folder,
-`make signoff` took 74 minutes at eight threads in run r13, with other
-runs on the machine: 56 for the flow (31 in routing, 16 in the ECO stage)
-and 18 for the sign-off command and the own checks. Between the flow and
+`make signoff` took 98 minutes at eight threads in run r15, with other
+runs on the machine: 65 for the flow (35 in routing, 20 in the ECO stage),
+10 for the views and the rest for the sign-off command and the own checks. Between the flow and
 the sign-off command it runs `make views`, because the sign-off command
 compares the committed views in `views/` with the built ones. On r14's
 database `make views` took 10 minutes at eight threads. Besides
@@ -145,8 +187,8 @@ shift simulation (`make scan-sim`) and the four-state reset simulation
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit 5c5efb6 with an empty HOME it took 14 minutes at three
-threads.
+clone of commit f8012a1 with an empty HOME it took 15 minutes at three
+threads, with a clean `make signoff` running beside it.
 
 ## Open items
 
@@ -157,8 +199,8 @@ known and left as they are:
   `sed_axis_in` (`tready_steady`). It only reloads the port register's
   state bank with the values it holds, so no port or register shows it.
   The Phlox-SED specification, section Clocking, reset and scan, gives the
-  reason. The sign-off's own equivalence search on it timed out, so it is
-  not proved equivalent there.
+  reason. The sign-off's mutant run counts it as a survivor, not as
+  proved equivalent.
 - The Liberty models leave out the block's derates, so they ask 9 to 28 ps
   less input setup and 9 to 17 ps less hold than the block. They carry only
   the late clock-to-output, which the SoC's timer also takes for hold, and
@@ -166,9 +208,16 @@ known and left as they are:
   The integration notes (section Views) give the block's own figures.
 - The port hold repair puts two hold buffers ahead of every load of
   `rpt_tready`, whose path into the obs port's stall register keeps
-  +47.3 ps of setup at SS (run r14).
+  +48.9 ps of setup at SS (run r16).
 - The static drop on VSS is 2.70% against 3%, at a clock leaf buffer in the
-  channel between the `u_avg_obs` macros (run r14).
+  channel between the `u_avg_obs` macros (runs r14 and r16).
+- Two clean builds of one commit need not give equal views. The clock-tree
+  stage's `optimize_mirroring` mirrored 14,027 cells in run r15 and 14,025
+  in run r14 from the same placed database, and the routing and port timing
+  differ slightly from there (SS mean arrival 205.6 against 205.7 ps). A
+  fresh `make signoff` can therefore fail the rebuilt check until that pass
+  repeats exactly or is left out. The release was signed off on r15's own
+  build (runs r15 and r16).
 - The ECO stage takes about 16 minutes, most of it in router passes over
   the whole die, and it routes the clock root nets again. Its router patched
   two nets outside its reroute set in run r13, each by one shape, and
