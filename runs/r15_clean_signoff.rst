@@ -74,3 +74,5 @@ Results
    * - Placed cells, power
      - 44,768, 53.90 mW
      - 44,768, 53.90 mW
+
+.. image:: r15_routed.png
