@@ -93,22 +93,26 @@ picture:
 	$(PYTHON_EXE) $(SCRIPTS)/snapshot.py $(BUILD)/reports/6_final.boxes $(BUILD)/reports/6_final_units.png
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each
-# mode and the pin order, in build/views. Each timing model and each mode at
-# each corner is timed in a session of its own. The mode SDCs are read back
-# at SS and FF beside the flow's, and port_timing.txt sets the models
-# against the block.
+# GDS, LEF abstract, a late and an early Liberty model at SS, TT and FF,
+# netlist, SPEF, the SDC of each mode at each corner and the pin order, in
+# build/views. Each timing model and each mode at each corner is timed in a
+# session of its own. The mode SDCs are read back beside the flow's, and
+# port_timing.py sets the models against the block and fails on any
+# optimistic figure.
 VIEWS_WORK := $(BUILD)/views
 view_session = $(2) $(OPENROAD) $(3) > $(BUILD)/logs/views_$(1).log 2>&1 || \
   { tail -n 20 $(BUILD)/logs/views_$(1).log; echo "views: $(1) FAILED" >&2; exit 1; }
 
 views: final
+	@rm -rf build/views $(VIEWS_WORK)
 	@mkdir -p build/views $(VIEWS_WORK) $(BUILD)/logs $(BUILD)/reports
 	@for corner in SS TT FF; do \
 	  $(call view_session,$$corner,VIEW_CORNER=$$corner,$(SCRIPTS)/views.tcl); \
+	  $(PYTHON_EXE) $(SCRIPTS)/model_bounds.py $(VIEWS_WORK)/phlox_sed_$$corner.lib $(VIEWS_WORK)/ports_$$corner.txt \
+	    $$corner build/views || exit 1; \
 	done
 	@for mode in func shift; do \
-	  for corner in SS FF; do \
+	  for corner in SS TT FF; do \
 	    $(call view_session,$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	      VIEW_SDC=flow/constraints/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
 	    $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py flow/constraints/phlox_sed_$$mode.sdc $$corner \

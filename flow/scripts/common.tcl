@@ -83,3 +83,89 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -verbose
   shift_port_min_delays 0
 }
+
+# MIRRORING
+# Cells are flipped about their vertical axis where that shortens the
+# half-perimeter wire length of their nets. The tool's optimize_mirroring
+# does the same, but it visits the nets in the order of their addresses in
+# memory, so two runs on one database flipped different cells (14,027 and
+# 14,025 in two builds of one commit, runs r14 and r15). Here the nets are
+# visited longest first, nets of equal length in the database's order, and
+# a cell is flipped only where its nets get strictly shorter, so that a run
+# repeats exactly. Nets with more than max_pins pins (clock and scan-enable
+# roots) are left out, as the tool leaves them out.
+proc mirror_cells {{max_pins 100}} {
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  set order {}
+  set total 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > $max_pins} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    dict set lengths $net $length
+    lappend order [list $net $length [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr total $length
+  }
+
+  # Candidates: movable cells with a pin on the edge of a net's box.
+  set seen [dict create]
+  set candidates {}
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    lassign $entry net length x0 y0 x1 y1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1)} {
+        dict set seen $inst 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  set flipped 0
+  set before_total $total
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $lengths $net] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    set orient [$inst getOrient]
+    if {![llength $nets] || ![dict exists $mirror $orient]} {
+      continue
+    }
+    set before 0
+    foreach net $nets {
+      incr before [dict get $lengths $net]
+    }
+    $inst setLocationOrient [dict get $mirror $orient]
+    set after 0
+    set new {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      incr after $length
+      lappend new $length
+    }
+    if {$after < $before} {
+      incr flipped
+      incr total [expr {$after - $before}]
+      foreach net $nets length $new {
+        dict set lengths $net $length
+      }
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  puts [format "mirroring: %d of %d candidate cells flipped, HPWL of nets up to %d pins %.1f -> %.1f um" \
+    $flipped [llength $candidates] $max_pins [um $before_total] [um $total]]
+}

@@ -214,7 +214,6 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -v
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -20,7 +20,6 @@ save_stage 3_3_resized
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 save_stage 3_4_detail
 

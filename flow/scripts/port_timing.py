@@ -87,8 +87,9 @@ def table_at(group, load):
     return delays[index - 1] + (delays[index] - delays[index - 1]) * (load - low) / (high - low)
 
 
-def model_figures(path, loads):
-    """{port: {figure: [values]}} from the model's arcs against core_clk."""
+def model_figures(path, loads, delay):
+    """{(port, check, edge): value} of a model: setup and hold constraints,
+    and its clock-to-output into the SDC's load as the figure `delay`."""
     figures = {}
     cell = next(group for group in parse_liberty(path).groups if group.kind == "cell")
     pins = [group for group in cell.groups if group.kind == "pin"]
@@ -100,15 +101,18 @@ def model_figures(path, loads):
             kind = timing.attributes.get("timing_type")
             tables = {group.kind: group for group in timing.groups}
             if kind in ("setup_rising", "hold_rising"):
-                for table in ("rise_constraint", "fall_constraint"):
-                    figures.setdefault(port, {}).setdefault(kind.split("_")[0], []).append(numbers(tables[table], "values")[0])
+                for table, edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
+                    values = numbers(tables[table], "values")
+                    if len(values) != 1:
+                        sys.exit(f"port_timing.py: {port} {kind} {edge} in {path} is not a scalar")
+                    figures[(port, kind.split("_")[0], edge)] = values[0]
             elif kind == "rising_edge":
-                # The model has one clock-to-output arc, the late one, which
-                # the top level also takes for hold.
-                for table in ("cell_rise", "cell_fall"):
-                    delay = table_at(tables[table], loads[port])
-                    figures.setdefault(port, {}).setdefault("max", []).append(delay)
-                    figures.setdefault(port, {}).setdefault("min", []).append(delay)
+                if port not in loads:
+                    sys.exit(f"port_timing.py: {port} has a clock-to-output arc in {path} and no load in the block's figures")
+                for table, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    figures[(port, delay, edge)] = table_at(tables[table], loads[port])
+            elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                sys.exit(f"port_timing.py: {port} has an arc of type {kind} in {path}, which is not judged")
     return figures
 
 
@@ -117,19 +121,68 @@ def block_figures(path):
     figures, loads = {}, {}
     for line in open(path):
         words = line.split()
-        if words[1] == "load":
+        if len(words) == 3 and words[1] == "load":
             loads[words[0]] = float(words[2])
+        elif len(words) == 4:
+            figures[(words[0], words[1], words[2])] = float(words[3])
         else:
-            figures.setdefault(words[0], {}).setdefault(words[1], []).append(float(words[3]))
+            sys.exit(f"port_timing.py: cannot read '{line.strip()}' in {path}")
     return figures, loads
 
 
-# Setup and hold needs and the late clock-to-output are worst at their
-# largest, the early clock-to-output and any slack at its smallest.
-WORST = {"setup": max, "hold": max, "max": max, "min": min}
+# MODELS AGAINST THE BLOCK
+# A model is safe where it asks at least the block's setup and hold, gives at
+# least the block's late clock-to-output (late model) and at most the
+# block's early one (early model). The margin is the model's distance from
+# the block in the safe direction, so a negative margin is optimistic.
+FIGURES = [("setup", "late", "setup", 1), ("hold", "late", "hold", 1),
+           ("setup", "early", "setup", 1), ("hold", "early", "hold", 1),
+           ("max", "late", "clk-to-out late", 1), ("min", "early", "clk-to-out early", -1)]
+rows = ["# Port timing of the late and early Liberty models against the block, in ps. Inputs: the setup and",
+        "# hold that data needs at the pin. Outputs: clock-to-output into the SDC's load. Both count from",
+        "# core_clk at its pin. The block is timed on its netlist and SPEF with the SDC's derates, without",
+        "# port drivers. Each row gives the group's worst port: the model's figure, the block's, and the",
+        "# margin in the safe direction (model minus block; block minus model for the early clock-to-output).",
+        f"{'port group':24}{'corner':8}{'model':7}{'figure':18}{'model':>9}{'block':>9}{'margin':>9}"]
+optimistic, judged = [], 0
+for corner in ("SS", "TT", "FF"):
+    block, loads = block_figures(f"{work}/ports_{corner}.txt")
+    models = {kind: model_figures(f"{views}/phlox_sed_{corner}_{kind}.lib", loads, "max" if kind == "late" else "min")
+              for kind in ("late", "early")}
+    worst = {}
+    for check, kind, label, sign in FIGURES:
+        model = models[kind]
+        keys = {key for key in block if key[1] == check} | {key for key in model if key[1] == check}
+        for key in sorted(keys):
+            if key not in block or key not in model:
+                sys.exit(f"port_timing.py: {' '.join(key)} at {corner} is in the "
+                         f"{'block' if key in block else kind + ' model'} only")
+            margin = sign * (model[key] - block[key])
+            judged += 1
+            if margin < 0:
+                optimistic.append(f"{corner} {kind} {' '.join(key)}: model {model[key]:.2f}, block {block[key]:.2f}")
+            group = group_of(key[0])
+            if group:
+                entry = (margin, model[key], block[key])
+                if (group, kind, label) not in worst or margin < worst[(group, kind, label)][0]:
+                    worst[(group, kind, label)] = entry
+    for group, _ in GROUPS:
+        for check, kind, label, sign in FIGURES:
+            if (group, kind, label) in worst:
+                margin, model_value, block_value = worst[(group, kind, label)]
+                rows.append(f"{group:24}{corner:8}{kind:7}{label:18}{model_value:9.1f}{block_value:9.1f}{margin:9.1f}")
+rows.append(f"# {judged} figures judged, {len(optimistic)} optimistic")
+with open(f"{views}/port_timing.txt", "w") as out:
+    out.write("\n".join(rows) + "\n")
+print("\n".join(rows))
+print(f"wrote {views}/port_timing.txt")
+if optimistic:
+    print("\n".join(optimistic[:20]))
+    sys.exit(f"port_timing.py: {len(optimistic)} model figures are optimistic against the block")
 
 
-def by_group(figures, worst=WORST):
+# HAND-OFF SDC AGAINST THE FLOW'S
+def by_group(figures, worst):
     grouped = {}
     for port, checks in figures.items():
         label = group_of(port)
@@ -140,31 +193,6 @@ def by_group(figures, worst=WORST):
             for label, checks in grouped.items()}
 
 
-# MODEL AGAINST BLOCK
-rows = ["# Port timing of the Liberty models against the block, in ps. Inputs: the setup and hold that",
-        "# data needs at the pin. Outputs: clock-to-output into the SDC's load. Both count from core_clk",
-        "# at its pin. The block is timed on its netlist and SPEF with the SDC's derates, without port",
-        "# drivers. A model's min clock-to-output is its only arc, the late one.",
-        f"{'port group':24}{'corner':8}{'figure':8}{'model':>9}{'block':>9}{'model-block':>13}"]
-for corner in ("SS", "FF"):
-    block, loads = block_figures(f"{work}/ports_{corner}.txt")
-    model = by_group(model_figures(f"{views}/phlox_sed_{corner}.lib", loads))
-    block = by_group(block)
-    for label, _ in GROUPS:
-        if label not in block or label not in model or set(block[label]) != set(model[label]):
-            sys.exit(f"port_timing.py: {label} at {corner} lacks figures in the model or the block")
-        for check in ("setup", "hold", "max", "min"):
-            if check in block[label]:
-                model_value, block_value = model[label][check], block[label][check]
-                rows.append(f"{label:24}{corner:8}{check:8}{model_value:9.1f}{block_value:9.1f}"
-                            f"{model_value - block_value:13.1f}")
-with open(f"{views}/port_timing.txt", "w") as out:
-    out.write("\n".join(rows) + "\n")
-print("\n".join(rows))
-print(f"wrote {views}/port_timing.txt")
-
-
-# HAND-OFF SDC AGAINST THE FLOW'S
 def slacks(path):
     mean, found = None, {}
     for line in open(path):
@@ -179,7 +207,7 @@ def slacks(path):
 rows = ["# Worst port slack in ps with the flow's SDC (reference register) and the hand-off SDC (plain numbers).",
         f"{'mode':7}{'corner':8}{'port group':24}{'check':7}{'flow':>9}{'hand-off':>10}{'difference':>12}"]
 for mode in ("func", "shift"):
-    for corner in ("SS", "FF"):
+    for corner in ("SS", "TT", "FF"):
         flow_mean, flow = slacks(f"{work}/timing_{mode}_{corner}_constraints.txt")
         view_mean, view = slacks(f"{work}/timing_{mode}_{corner}_views.txt")
         rows.append(f"# {mode} {corner}: mean arrival {flow_mean:.2f} ps with the flow's SDC, {view_mean:.2f} ps with the hand-off SDC")

@@ -58,6 +58,11 @@ repair_timing -setup -skip_last_gasp -verbose
 repair_hold $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
+
+# Legalisation puts every cell it touches back in its row's orientation, so
+# cells are mirrored only here, after the last legalisation that moves
+# them all. The ECO's legalisation moves its new and resized cells only.
+mirror_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_grt_repaired.rpt
 global_connect

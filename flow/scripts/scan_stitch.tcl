@@ -185,8 +185,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 
 # The tie cells and port buffers that held scan_out low now drive nothing.
+# They are removed in the order found: sorting the nets' handles, which are
+# addresses, would make the order differ from run to run.
 set removed 0
-foreach net [lsort -unique $orphans] {
+set unique_orphans {}
+foreach net $orphans {
+  if {$net ni $unique_orphans} {
+    lappend unique_orphans $net
+  }
+}
+foreach net $unique_orphans {
   set stack [list $net]
   while {[llength $stack]} {
     set net [lindex $stack end]

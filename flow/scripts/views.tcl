@@ -46,8 +46,10 @@ read_spef $build/6_final.spef
 # The tree's insertion delay is in every arc of the model. The top's own
 # source latency is left out.
 set_clock_latency -source 0 [all_clocks]
+# This raw model leaves out the derates and has the late clock-to-output
+# only. model_bounds.py turns it into the late and early models of the
+# views, bounded by the port figures below.
 write_timing_model -library_name phlox_sed_$corner -cell_name phlox_sed $work/phlox_sed_$corner.lib
-write_view $work/phlox_sed_$corner.lib $views/phlox_sed_$corner.lib "/*" "*/"
 
 # PORT FIGURES OF THE BLOCK
 # The same paths as the model's, with the SDC's derates and loads, which
@@ -58,51 +60,49 @@ proc ps {seconds} {
   return [format %.2f [sta::time_sta_ui $seconds]]
 }
 
-if {$corner in {SS FF}} {
-  set out [open $work/ports_$corner.txt w]
-  foreach port [get_ports *] {
-    set name [get_name $port]
-    set pin [sta::get_port_pin $port]
-    if {[sta::is_clock_src $pin]} {
-      continue
-    }
-    if {[get_property $port direction] eq "input"} {
-      foreach rf {rise fall} {
-        foreach {check delay} {setup max hold min} {
-          set worst ""
-          foreach path_end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1] {
-            if {![$path_end is_check]} {
-              continue
-            }
-            set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
-            set clock [$path_end target_clk_delay]
-            set margin [$path_end margin]
-            set need [expr {$check eq "setup" ? $data + $margin - $clock : $clock + $margin - $data}]
-            if {$worst eq "" || $need > $worst} {
-              set worst $need
-            }
+set out [open $work/ports_$corner.txt w]
+foreach port [get_ports *] {
+  set name [get_name $port]
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock_src $pin]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    foreach rf {rise fall} {
+      foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach path_end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1] {
+          if {![$path_end is_check]} {
+            continue
           }
-          if {$worst ne ""} {
-            puts $out "$name $check $rf [ps $worst]"
+          set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+          set clock [$path_end target_clk_delay]
+          set margin [$path_end margin]
+          set need [expr {$check eq "setup" ? $data + $margin - $clock : $clock + $margin - $data}]
+          if {$worst eq "" || $need > $worst} {
+            set worst $need
           }
         }
+        if {$worst ne ""} {
+          puts $out "$name $check $rf [ps $worst]"
+        }
       }
-    } else {
-      set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
-      puts $out "$name load [format %.2f [sta::capacitance_sta_ui $load]]"
-      foreach rf {rise fall} {
-        foreach {check delay} {max max min min} {
-          set path_end [lindex [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 1] 0]
-          if {$path_end ne ""} {
-            puts $out "$name $check $rf [ps [$path_end data_arrival_time]]"
-          }
+    }
+  } else {
+    set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+    puts $out "$name load [format %.2f [sta::capacitance_sta_ui $load]]"
+    foreach rf {rise fall} {
+      foreach {check delay} {max max min min} {
+        set path_end [lindex [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 1] 0]
+        if {$path_end ne ""} {
+          puts $out "$name $check $rf [ps [$path_end data_arrival_time]]"
         }
       }
     }
   }
-  close $out
-  puts "wrote $work/ports_$corner.txt"
 }
+close $out
+puts "wrote $work/ports_$corner.txt"
 
 # LAYOUT, NETLIST AND PARASITICS
 if {$corner ne "SS"} {
