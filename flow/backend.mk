@@ -110,6 +110,8 @@ views: final
 	  $(call view_session,$$corner,VIEW_CORNER=$$corner,$(SCRIPTS)/views.tcl); \
 	  $(PYTHON_EXE) $(SCRIPTS)/model_bounds.py $(VIEWS_WORK)/phlox_sed_$$corner.lib $(VIEWS_WORK)/ports_$$corner.txt \
 	    $$corner build/views || exit 1; \
+	  VIEW_CORNER=$$corner sta -no_init -exit $(SCRIPTS)/model_readback.tcl > $(BUILD)/logs/views_$${corner}_models.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/logs/views_$${corner}_models.log; echo "views: $${corner}_models FAILED" >&2; exit 1; }; \
 	done
 	@for mode in func shift; do \
 	  for corner in SS TT FF; do \

@@ -14,7 +14,8 @@ Two libraries are written, for a timer that reads a max and a min library:
   phlox_sed_CORNER_early.lib  the same setup and hold, and the
                               clock-to-output at most the block's early one.
 A constraint below the block's is raised to it. A clock-to-output table is
-moved as a whole by the difference at the SDC's load, so that its slope
+moved as a whole by the difference at the load that a timer looks it up
+at, the SDC's load plus the model pin's own capacitance, so that its slope
 stays the one that write_timing_model computed. A port that has a figure on
 one side only (model or block) stops the script.
 """
@@ -71,7 +72,7 @@ CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 def bound(kind):
     """The raw model's text with each figure bounded for a late or an early model."""
     lines = open(raw_lib).read().split("\n")
-    out, used, moves = [], set(), []
+    out, used, moves, capacitance = [], set(), [], {}
     pin = timing_type = table = index = None
     for line in lines:
         match = re.match(r"\s*library \((\w+)\) \{", line)
@@ -82,6 +83,9 @@ def bound(kind):
             pin = match.group(1)
         if re.match(r"\s*timing\(\) \{", line):
             timing_type = table = index = None
+        match = re.match(r"\s*capacitance : ([\d.]+);", line)
+        if match and pin:
+            capacitance[pin] = float(match.group(1))
         match = re.match(r"\s*timing_type : (\w+);", line)
         if match:
             timing_type = match.group(1)
@@ -110,7 +114,7 @@ def bound(kind):
                 key = (pin, check, edge)
                 if key not in block or pin not in loads:
                     sys.exit(f"model_bounds.py: the model has {pin} clock-to-output {edge}, the block has no {check} figure")
-                model = interpolate(index or [0.0], values, loads[pin])
+                model = interpolate(index or [0.0], values, loads[pin] + capacitance.get(pin, 0.0))
                 if kind == "late":
                     shift = up(block[key] - model) if model < block[key] else 0.0
                 else:
