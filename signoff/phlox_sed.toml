@@ -87,3 +87,7 @@ built = "build/views/phlox_sed_*.sdc"
 [[rebuilt]]
 committed = "views/phlox_sed.pins"
 built = "build/views/phlox_sed.pins"
+
+[[rebuilt]]
+committed = "views/port_timing.txt"
+built = "build/views/port_timing.txt"

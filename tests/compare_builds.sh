@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Compares two build folders of one commit, stage by stage: every saved
+# database, the synthesized and final netlists, the SPEF, the GDS, a DEF
+# written from each final database, every file that make views wrote, the
+# flow's reports and the stage logs (with run times taken out). Prints one
+# line per item and fails on any difference or any file that is missing on
+# either side.
+#
+#   tests/compare_builds.sh BUILD_A BUILD_B
+set -uo pipefail
+if [ $# -ne 2 ] || [ ! -d "$1/flow" ] || [ ! -d "$2/flow" ]; then
+  echo "usage: tests/compare_builds.sh BUILD_A BUILD_B (build folders with flow/)" >&2
+  exit 2
+fi
+a=$1
+b=$2
+equal=0
+differ=0
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+
+compare() {
+  local label=$1 one=$2 other=$3
+  if [ ! -f "$one" ] || [ ! -f "$other" ]; then
+    echo "MISSING  $label"
+    differ=$((differ + 1))
+  elif cmp -s "$one" "$other"; then
+    echo "equal    $label  $(md5sum < "$one" | cut -c1-32)"
+    equal=$((equal + 1))
+  else
+    echo "DIFFER   $label  $(md5sum < "$one" | cut -c1-32) $(md5sum < "$other" | cut -c1-32)"
+    differ=$((differ + 1))
+  fi
+}
+
+# DATABASES AND LAYOUT
+for stage in 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 3_2_place_gp 3_3_resized 3_4_detail \
+             3_5_scan 4_1_cts 4_2_cts_repaired 5_1_grt 5_2_route 5_3_eco 6_final; do
+  compare "$stage.odb" "$a/flow/$stage.odb" "$b/flow/$stage.odb"
+done
+for file in 1_synth.v 5_1_grt.guide 6_final.v 6_final.spef 6_final.gds; do
+  compare "$file" "$a/flow/$file" "$b/flow/$file"
+done
+
+# DEF OF THE FINAL DATABASES
+for side in a b; do
+  folder=$a
+  [ "$side" = b ] && folder=$b
+  if [ -f "$folder/flow/6_final.odb" ]; then
+    printf 'read_db %s\nwrite_def %s\n' "$folder/flow/6_final.odb" "$scratch/$side.def" > "$scratch/$side.tcl"
+    openroad -no_init -exit "$scratch/$side.tcl" > "$scratch/$side.log" 2>&1 || cat "$scratch/$side.log"
+  fi
+done
+compare "6_final.def" "$scratch/a.def" "$scratch/b.def"
+
+# VIEWS AND REPORTS
+for folder in views flow/views flow/reports; do
+  if [ ! -d "$a/$folder" ] || [ ! -d "$b/$folder" ]; then
+    echo "MISSING  $folder/"
+    differ=$((differ + 1))
+    continue
+  fi
+  for file in $( (cd "$a/$folder" && find . -type f; cd "$b/$folder" && find . -type f) | sort -u); do
+    compare "$folder/${file#./}" "$a/$folder/$file" "$b/$folder/$file"
+  done
+done
+
+# STAGE LOGS
+# Lines that carry run times or memory are taken out.
+filter() {
+  grep -v -i -E 'elapsed|runtime|seconds|cpu time|wall|memory|peak|[0-9]+ ?MB\b|[0-9]+:[0-9]{2}:[0-9]{2}|done in [0-9]+ s' "$1"
+}
+for file in $( (cd "$a/flow/logs" && ls *.log; cd "$b/flow/logs" && ls *.log) | sort -u); do
+  if [ -f "$a/flow/logs/$file" ] && [ -f "$b/flow/logs/$file" ]; then
+    filter "$a/flow/logs/$file" > "$scratch/log_a"
+    filter "$b/flow/logs/$file" > "$scratch/log_b"
+    compare "logs/$file (run times out)" "$scratch/log_a" "$scratch/log_b"
+  else
+    compare "logs/$file" "$a/flow/logs/$file" "$b/flow/logs/$file"
+  fi
+done
+
+echo "$equal equal, $differ differ or missing"
+[ "$differ" -eq 0 ]
