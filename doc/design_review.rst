@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: ordinary operation, limits, errors, mode
 changes and the budgets. Each finding below was checked against the plan,
 and the plan was changed as the table states. A second reading of the plan
-added the cases S1 to S3. The test column names the testbench run (the
+added the cases S1 to S3. Release 1.0's hand-off added H1 and H2: a build
+of the release from a fresh clone, and its timing models set against the
+block. The test column names the testbench run (the
 ``+test=`` argument) or the flow run that covers each case. Their results
 are in the runs table and in the README.
 
@@ -161,3 +163,32 @@ are in the runs table and in the README.
        until the dump trailer has passed the report stage.
      - ``dump`` (two dump packets back to back; a dump followed by a sweep
        that ends at beat 20)
+   * - H1
+     - Two builds of one commit from empty build folders part in the
+       clock-tree stage and give different layouts and views, so a fresh
+       ``make signoff`` fails the rebuilt check and the released database
+       cannot be rebuilt for an ECO. The stage's mirroring pass
+       (``optimize_mirroring``) visits nets in the order of their addresses
+       in memory; its flips were then undone by the route stage's
+       legalisation, so only the difference reached the layout.
+     - serious
+     - An own mirroring pass with a fixed order runs once, after the route
+       stage's legalisation, where its flips stay. Scan stitching removes
+       its dead nets in the order found, not sorted by handle.
+       ``tests/compare_builds.sh`` compares two builds stage by stage.
+     - Runs r17 (two builds side by side from empty folders) and r18 (the
+       release build from a fresh clone, set against them)
+   * - H2
+     - The timing models leave out the block's derates, so they ask 9 to
+       28 ps less setup and 9 to 17 ps less hold than the block, and carry
+       only the late clock-to-output, which the SoC's timer also takes for
+       hold. The block's early clock-to-output is up to 227 ps shorter on
+       ``obs_tready`` and ``ref_tready``. Hold at their receivers passes on
+       the models and fails on the block.
+     - serious
+     - A late and an early model at each corner, read as the max and the
+       min library, each bounded by the block's own port figures with its
+       derates. ``make views`` reads them back in OpenSTA and fails on any
+       optimistic figure. TT gets its SDCs.
+     - ``make views`` in runs r17 and r18; the raw models read the same way
+       fail it (run r17)

@@ -56,7 +56,6 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -verbose
 repair_hold $::env(HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
 
 # Legalisation puts every cell it touches back in its row's orientation, so
@@ -64,7 +63,12 @@ detailed_placement
 # them all. The ECO's legalisation moves its new and resized cells only.
 mirror_cells
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_grt_repaired.rpt
+
+# The block is routed globally again from scratch. The incremental global
+# route (-start_incremental, -end_incremental) stores its guides in an order
+# that changed from run to run: two runs of this stage from one database
+# gave equal guides, DEF and logs, but different database files.
+global_route -congestion_report_file $build/reports/congestion_grt_repaired.rpt -verbose
 global_connect
 estimate_parasitics -global_routing
 lappend figures [slack_line "after repair"]
