@@ -38,8 +38,38 @@ for stage in 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 3_2_place_gp 3_3_
              3_5_scan 4_1_cts 4_2_cts_repaired 5_1_grt 5_2_route 5_3_eco 6_final; do
   compare "$stage.odb" "$a/flow/$stage.odb" "$b/flow/$stage.odb"
 done
-for file in 1_synth.v 5_1_grt.guide 6_final.v 6_final.spef 6_final.gds; do
+for file in 1_synth.v 5_1_grt.guide 6_final.v; do
   compare "$file" "$a/flow/$file" "$b/flow/$file"
+done
+
+# The SPEF's *DATE line and the GDS's creation and modification dates (the
+# BGNLIB and BGNSTR records) are taken out before the comparison.
+undated() {
+  local file=$1 out=$2
+  [ -f "$file" ] || return 0
+  case "$file" in
+    *.spef) grep -v '^\*DATE ' "$file" > "$out" ;;
+    *.gds) python3 - "$file" "$out" <<'PY'
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+position = 0
+while position + 4 <= len(data):
+    length = int.from_bytes(data[position:position + 2], "big")
+    kind = data[position + 2:position + 4]
+    if length < 4:
+        sys.exit(f"{sys.argv[1]}: GDS record of length {length} at byte {position}")
+    if kind in (b"\x01\x02", b"\x05\x02"):
+        data[position + 4:position + length] = bytes(length - 4)
+    position += length
+open(sys.argv[2], "wb").write(data)
+PY
+    ;;
+  esac
+}
+for file in 6_final.spef 6_final.gds; do
+  undated "$a/flow/$file" "$scratch/a_$file"
+  undated "$b/flow/$file" "$scratch/b_$file"
+  compare "$file (dates out)" "$scratch/a_$file" "$scratch/b_$file"
 done
 
 # DEF OF THE FINAL DATABASES
@@ -61,7 +91,16 @@ for folder in views flow/views flow/reports; do
     continue
   fi
   for file in $( (cd "$a/$folder" && find . -type f; cd "$b/$folder" && find . -type f) | sort -u); do
-    compare "$folder/${file#./}" "$a/$folder/$file" "$b/$folder/$file"
+    case "$file" in
+      *.gds|*.spef)
+        name=$(basename "$file")
+        rm -f "$scratch/a_$name" "$scratch/b_$name"
+        undated "$a/$folder/$file" "$scratch/a_$name"
+        undated "$b/$folder/$file" "$scratch/b_$name"
+        compare "$folder/${file#./} (dates out)" "$scratch/a_$name" "$scratch/b_$name" ;;
+      *)
+        compare "$folder/${file#./}" "$a/$folder/$file" "$b/$folder/$file" ;;
+    esac
   done
 done
 

@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
 # Routing takes a few ps of hold from the estimate at global route, mostly
 # on the short paths from the scan inputs. The repair aims above zero by
 # ECO_HOLD_MARGIN, because the sign-off extraction differs from OpenRCX's.
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_hold $::env(ECO_HOLD_MARGIN)
 
@@ -108,12 +109,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-# The block is routed globally again from scratch, not incrementally: the
-# incremental global route stores its guides in an order that changes from
-# run to run, and so did the database files (equal DEF). The repair above
-# gives the same cells with or without it, since its parasitics are the
-# extracted ones.
-global_route -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+# The global route stays incremental here, so that the rerouted nets' guides
+# are planned around the routed block. Routed from scratch instead, the
+# guides ignored the existing wires, and the router had not converged after
+# 17 iterations (158 to 322 violations) when it crashed (run r17). Three
+# runs of the incremental route from one routed database wrote equal
+# database files (run r17).
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # NETS TO REROUTE
 # The resizer deletes the wire of every net whose connections it changes, and
