@@ -107,7 +107,7 @@ done
 # STAGE LOGS
 # Lines that carry run times or memory are taken out.
 filter() {
-  grep -v -i -E 'elapsed|runtime|seconds|cpu time|wall|memory|peak|[0-9]+ ?MB\b|[0-9]+:[0-9]{2}:[0-9]{2}|done in [0-9]+ s' "$1"
+  grep -v -i -E 'elapsed|runtime|seconds|cpu time|time:|time spent|wall|memory|peak|[0-9]+ ?MB\b|[0-9]+:[0-9]{2}:[0-9]{2}|done in [0-9]+ s' "$1"
 }
 for file in $( (cd "$a/flow/logs" && ls *.log; cd "$b/flow/logs" && ls *.log) | sort -u); do
   if [ -f "$a/flow/logs/$file" ] && [ -f "$b/flow/logs/$file" ]; then
