@@ -131,7 +131,7 @@ are in the runs table and in the README.
      - M9 straps reach the rails and the macro pins by one-cut via stacks,
        with M8 straps over the macros only.
      - Power grid check, static IR per rail and the DRC deck at sign-off
-       (run r16)
+       (runs r16 and r18)
    * - S1
      - A dump is stopped only by the report port. A stall that arrives while
        two peak-list reads are in flight makes the capture register load

@@ -3,9 +3,10 @@ Phlox-SED integration notes
 
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
-list what the SoC must provide around it. Every figure comes from the
-sign-off of run r16, the release run, unless another run is named. Run
-r16 signed off the layout that run r15 built from a clean checkout.
+list what the SoC must provide around it. Every figure comes from run
+r18, the release run of release 1.0.1, unless another run is named. Run
+r18 built the block twice from fresh clones of the release commit and
+signed off one of the two builds, which are equal.
 
 Pins
 ----
@@ -57,25 +58,25 @@ scan shift the clock runs at 100 MHz.
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 245.9 ps
+     - 240.1 ps
      - not reported
-     - 164.3 ps
+     - 160.5 ps
    * - Skew over all sinks (limit 80 ps)
-     - 62.9 ps
+     - 59.0 ps
      - not reported
-     - 51.6 ps
+     - 48.8 ps
    * - Mean arrival at the registers
-     - 205.6 ps
-     - 156.2 ps
-     - 129.6 ps
-   * - Mean arrival at the port registers (409 flops)
-     - 206.0 ps
-     - 156.8 ps
-     - 130.3 ps
+     - 204.5 ps
+     - 155.3 ps
+     - 128.9 ps
+   * - Spread of the 374 port registers about the mean (limit 47.1 ps)
+     - 15.1 ps
+     - 13.5 ps
+     - 14.8 ps
 
 Insertion delay and skew are the project's clock report (``make
-clock-report``) over flops, clock gates and SRAMs. The arrivals are the
-sign-off's per-register clock arrivals.
+clock-report``) over flops, clock gates and SRAMs. The arrivals and the
+port registers' spread are the sign-off's.
 
 Reset
 -----
@@ -88,7 +89,7 @@ Reset
   units reset.
 - After reset the mask macros are cleared, and both spectrum ports stay
   closed until that ends, about 260 cycles. In the four-state reset
-  simulation of run r16 both ``tready`` outputs first rose on edge 264.
+  simulation of run r18 both ``tready`` outputs first rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
   ``tlast`` and recovers from a port that misses a whole ``tlast``, but it
@@ -159,29 +160,29 @@ The SoC may use what is left beyond that for its own clock offsets.
      - SS (ps)
      - FF (ps)
    * - ``obs_tdata``, ``ref_tdata``
-     - +105.9
-     - +45.6
+     - +104.9
+     - +46.0
    * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
-     - +117.8
-     - +52.2
+     - +105.6
+     - +48.5
    * - ``rpt_tready``
-     - +148.6
-     - +57.9
+     - +114.7
+     - +53.7
    * - ``rst_n``
-     - +106.4
-     - +53.0
+     - +101.6
+     - +50.2
    * - ``scan_in``
-     - +101.1
-     - +46.5
+     - +99.3
+     - +46.9
    * - ``obs_tready``, ``ref_tready``
-     - +146.4
-     - +75.7
+     - +147.3
+     - +75.2
    * - ``rpt_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +105.4
-     - +52.5
+     - +107.2
+     - +52.9
    * - ``scan_out``
-     - +86.9
-     - +40.6
+     - +88.0
+     - +40.4
 
 Scan
 ----
@@ -191,7 +192,7 @@ Scan
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 has 723
   flops and chains 1 to 7 have 724. The flops have only an inverted output,
   so chain 0 inverts a pattern and the others do not. Every chain shifted
-  clean in the gate-level shift simulation of run r16.
+  clean in the gate-level shift simulation of run r18.
 - The SRAMs are in no chain and are not written during shift.
 
 Power
@@ -205,7 +206,7 @@ Power
 - On the workload run at TT the block draws 53.9 mW, of which 37.5 mW is
   the SRAMs'.
 - With the straps fed at the block's pins, the static drop inside the block
-  was 2.42% on ``VDD`` and 2.70% on ``VSS``, within the 3% budget per rail,
+  was 2.35% on ``VDD`` and 2.72% on ``VSS``, within the 3% budget per rail,
   which the SoC's own drop adds to.
 
 Layers
@@ -233,8 +234,11 @@ The views that the SoC reads against the layout are kept in ``views/``.
 ``make views`` writes them from the final database into ``build/views``,
 together with the GDS, the netlist and the SPEF, and the sign-off command
 checks that each committed copy equals the one just built (Liberty figures
-within 1%). They must therefore be committed again after every change to
-the layout. The copies now in ``views/`` come from run r15's database.
+within 1%). Two builds of one commit from empty build folders give the
+same layout and the same views (run record r18), so a fresh ``make
+signoff`` passes that check. The views must be committed again after every
+change to the layout. The copies now in ``views/`` come from run r17's
+build, and run r18 built them again from the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -244,15 +248,62 @@ the layout. The copies now in ``views/`` come from run r15's database.
    * - ``phlox_sed.lef``
      - LEF abstract, with M1 to M8 blocked over the whole block and the
        supply straps as M9 pins
-   * - ``phlox_sed_SS.lib``, ``phlox_sed_TT.lib``, ``phlox_sed_FF.lib``
-     - timing models, each written in a session of its own from the
-       functional SDC without its port drivers
-   * - ``phlox_sed_func_SS.sdc``, ``phlox_sed_func_FF.sdc``,
-       ``phlox_sed_shift_SS.sdc``, ``phlox_sed_shift_FF.sdc``
-     - constraints of each mode at each sign-off corner, with the port
-       budgets as plain numbers
+   * - ``phlox_sed_SS_late.lib``, ``phlox_sed_SS_early.lib``, and the
+       same for ``TT`` and ``FF``
+     - timing models: at each corner a late model, read as the max
+       library, and an early model, read as the min library (section
+       Reading the models)
+   * - ``phlox_sed_func_SS.sdc``, ``phlox_sed_func_TT.sdc``,
+       ``phlox_sed_func_FF.sdc``, and the same for ``shift``
+     - constraints of each mode at each corner, with the port budgets as
+       plain numbers
    * - ``phlox_sed.pins``
      - pin order
+   * - ``port_timing.txt``
+     - the models' port timing against the block's (section Port timing
+       of the models)
+
+Reading the models
+~~~~~~~~~~~~~~~~~~
+
+Each corner has two models of the one cell ``phlox_sed``. The SoC's timer
+reads the late model as the corner's max library and the early model as
+its min library, so that setup and late paths take the late one and hold
+and early paths the early one. In OpenSTA, for the two sign-off corners:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max views/phlox_sed_SS_late.lib
+   read_liberty -corner ss -min views/phlox_sed_SS_early.lib
+   read_liberty -corner ff -max views/phlox_sed_FF_late.lib
+   read_liberty -corner ff -min views/phlox_sed_FF_early.lib
+
+Read so, with the block in a wrapper, a propagated clock and 4 fF on
+``ref_tready``, OpenSTA gave 341.1 ps (SS) and 203.1 ps (FF) of early and
+614.2 ps (SS) of late clock-to-output there, against the block's 341.1,
+203.1 and 614.2 ps (run r17's views, in a scratch session).
+
+The two models carry the same setup and hold constraints and differ in
+their clock-to-output arcs. The clock that reaches ``core_clk`` must be
+propagated: with an ideal clock, OpenSTA takes the model's clock-tree
+arcs off the constraints and the clock-to-output, and the figures below no
+longer hold. Each arc already holds the block's insertion delay and its
+derates (5% on cells and wires, 10% on the SRAMs). A derate that the
+SoC's timer puts on the block's arcs again only makes them more
+pessimistic; a top-level derate does not act on a setup or hold
+constraint.
+
+Each model starts from OpenSTA's ``write_timing_model`` at its corner, in
+a session of its own with the functional SDC and no port drivers. That
+output leaves out the derates and has one clock-to-output arc, the late
+one. ``flow/scripts/model_bounds.py`` raises every setup and hold
+constraint that lies below the block's to the block's, and moves each
+clock-to-output table as a whole until, at the SDC's load plus the pin's
+own capacitance (where a timer looks it up), it lies at or above the
+block's late figure in the late model and at or below the block's early
+figure in the early model. The slope of each table is write_timing_model's.
+At loads far from the SDC's the moved tables are estimates.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -261,67 +312,74 @@ The block's own SDC counts each port budget from a register near the mean
 clock arrival, which the SoC cannot name. The hand-off SDC gives the same
 budgets against ``core_clk`` at the block's pin, with the mean arrival
 added to the input budgets and subtracted from the output budgets. The
-mean arrival differs by 76 ps between SS and FF, and a single number would
-show hold misses at the other corner, so each mode has one SDC for SS and
-one for FF. Each number has its derivation in a comment.
+mean arrival differs by about 76 ps between SS and FF, and a single number
+would show hold misses at the other corner, so each mode has one SDC for
+each corner: SS and FF for sign-off, and TT for the SoC's typical
+analysis. Each number has its derivation in a comment.
 
 ``make views`` reads each SDC back with the block's netlist and SPEF at its
 corner. It loads without a warning, and every port group's worst slack
-moves against the block's own SDC by the same amount, +15.7 ps on inputs
-and -15.4 ps on outputs at SS, +9.5 ps and -9.5 ps at FF (within 0.1 ps). That amount is
+moves against the block's own SDC by the same amount, +16.3 ps on inputs
+and -16.3 ps on outputs at SS, 11.4 ps at TT and 9.2 ps at FF (each
+within 0.1 ps). That amount is
 the distance between the mean arrival and the arrival at the reference
 register of the block's SDC. The report is ``build/flow/reports/views_sdc.txt``.
 
 Port timing of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` sets the Liberty models against the block's own port timing
-in ``build/views/port_timing.txt``. For an input, the figures are the setup
-and hold that data needs at the pin. For an output, they are the late (max)
-and early (min) clock-to-output into the SDC's load. All count from
-``core_clk`` at the block's pin. The block is timed on its netlist and SPEF
-with the SDC's derates and without port drivers. The figures are from run
-r16, in ps, and the difference is the model less the block.
+``make views`` reads the models back in OpenSTA as a timer would (late as
+the max library, early as the min library, propagated clock, the SDC's
+loads, no port drivers) and sets the result against the block's own port
+timing, in ``build/views/port_timing.txt``, which is also committed as
+``views/port_timing.txt``. For an input, the figures are the setup and
+hold that data needs at the pin. For an output, they are the late and
+early clock-to-output into the SDC's load. All count from ``core_clk`` at
+the block's pin. The block is timed on its netlist and SPEF with the SDC's
+derates and without port drivers. ``make views`` fails if any of the 2,640
+figures (220 ports at three corners) is optimistic: a setup or hold below
+the block's, a late clock-to-output below the block's late one or an early
+clock-to-output above the block's early one. Each row gives the group's
+worst port, in ps, from run r18. The TT rows are in the committed file.
 
-======================  ======  ========  ========  =======  ========  ========  =======
-Port group              Figure  SS model  SS block  SS diff  FF model  FF block  FF diff
-======================  ======  ========  ========  =======  ========  ========  =======
-obs_tdata               setup       78.1      97.5    -19.4      16.9      28.4    -11.5
-obs_tdata               hold        39.6      56.2    -16.6      49.1      59.0     -9.9
-obs_tvalid/tlast/tuser  setup      273.1     301.2    -28.2     134.1     150.9    -16.8
-obs_tvalid/tlast/tuser  hold        25.1      41.7    -16.6      40.7      51.2    -10.5
-obs_tready              max        529.3     562.1    -32.8     314.9     334.0    -19.1
-obs_tready              min        503.9     308.9    195.1     304.0     187.1    116.9
-ref_tdata               setup       65.0      83.5    -18.5      12.2      23.3    -11.0
-ref_tdata               hold        36.6      52.7    -16.1      47.2      57.2    -10.1
-ref_tvalid/tlast        setup      253.5     281.3    -27.8     142.5     160.2    -17.7
-ref_tvalid/tlast        hold        58.7      73.0    -14.3      48.1      58.0     -9.8
-ref_tready              max        575.0     603.7    -28.7     341.3     358.4    -17.0
-ref_tready              min        562.9     336.4    226.5     337.6     200.2    137.4
-rpt_tready              setup      166.3     189.2    -22.8      89.4     105.2    -15.8
-rpt_tready              hold        29.5      43.4    -14.0      38.5      49.0    -10.6
-rpt_tdata               max        337.4     354.3    -16.8     200.9     210.9    -10.0
-rpt_tdata               min        309.0     278.6     30.4     187.1     170.3     16.7
-rpt_tvalid/tlast/tuser  max        409.2     429.6    -20.4     245.3     257.5    -12.2
-rpt_tvalid/tlast/tuser  min        312.3     284.1     28.2     189.4     172.9     16.5
-rst_n                   setup       47.9      62.5    -14.6      11.0      20.0     -9.0
-rst_n                   hold        40.1      55.1    -15.0      41.9      51.0     -9.2
-scan_in                 setup       18.7      36.1    -17.4     -12.7      -2.6    -10.2
-scan_in                 hold        43.7      58.8    -15.1      46.9      57.0    -10.2
-scan_out                max        321.6     337.6    -16.1     189.6     199.1     -9.5
-scan_out                min        290.2     260.8     29.5     174.7     158.6     16.1
-======================  ======  ========  ========  =======  ========  ========  =======
+======================  ================  ========  ========  ========  ========
+Port group              Figure            SS model  SS block  FF model  FF block
+======================  ================  ========  ========  ========  ========
+obs_tdata               setup                 89.5      89.5      17.2      17.2
+obs_tdata               hold                  44.0      44.0      42.5      42.5
+obs_tvalid/tlast/tuser  setup                 72.2      72.2      13.1      13.1
+obs_tvalid/tlast/tuser  hold                  37.9      37.9      49.9      49.9
+obs_tready              clk-to-out late      556.9     556.9     330.2     330.2
+obs_tready              clk-to-out early     308.1     308.1     186.3     186.3
+ref_tdata               setup                 68.0      68.0      18.9      18.9
+ref_tdata               hold                  43.9      43.8      51.5      51.5
+ref_tvalid/tlast        setup                294.3     294.3     170.1     170.1
+ref_tvalid/tlast        hold                  41.8      41.8      42.6      42.6
+ref_tready              clk-to-out late      598.8     598.8     366.1     366.0
+ref_tready              clk-to-out early     341.6     341.6     207.8     207.8
+rpt_tready              setup                201.8     201.8     101.0     101.0
+rpt_tready              hold                  44.8      44.8      47.6      47.6
+rpt_tdata               clk-to-out late      341.9     341.9     204.1     204.1
+rpt_tdata               clk-to-out early     289.5     289.6     176.8     176.8
+rpt_tvalid/tlast/tuser  clk-to-out late      334.5     334.5     200.2     200.2
+rpt_tvalid/tlast/tuser  clk-to-out early     291.9     291.9     173.3     173.3
+rst_n                   setup                 57.6      57.6      15.4      15.4
+rst_n                   hold                  58.2      58.1      53.6      53.6
+scan_in                 setup                 19.2      19.2     -10.6     -10.6
+scan_in                 hold                  50.4      50.4      52.5      52.5
+scan_out                clk-to-out late      305.9     305.9     189.2     189.2
+scan_out                clk-to-out early     283.9     283.9     158.4     158.4
+======================  ================  ========  ========  ========  ========
 
-- ``write_timing_model`` leaves the SDC's derates out of the models, so
-  they ask 9 to 28 ps less setup and 9 to 17 ps less hold than the block.
-  The SoC must keep that margin at the block's inputs, because a top-level
-  derate does not act on a setup or hold constraint.
-- The models' late clock-to-output is 10 to 33 ps shorter than the
-  block's. The SoC's own late derate on the arc covers part of it.
-- The models have one clock-to-output arc, the late one, which the SoC's
-  timer also takes for hold. The block's early clock-to-output is 16 to
-  30 ps shorter on the report and scan outputs, and 117 to 227 ps shorter
-  on ``obs_tready`` and ``ref_tready``, whose earliest paths start at other
-  registers. Hold at the receivers of these outputs must be checked against
-  the block's early figures above (at FF, 187.1 ps on ``obs_tready`` and
-  200.2 ps on ``ref_tready``), not against the models.
+Every figure of the models lies within 0.1 ps of the block's, on the safe
+side. Read the same way, the raw output of ``write_timing_model`` was
+optimistic in all 2,640 figures on run r17's build: it asked up to 29 ps
+less setup and 18 ps less hold than the block at SS (18 and 11 ps at FF),
+gave up to 29 ps less late clock-to-output (``ref_tready`` at SS), and,
+having the late arc only, an early clock-to-output 244 ps above the
+block's on ``ref_tready`` and 226 ps on ``obs_tready`` at SS (141 and
+129 ps at FF).
+
+At loads other than the SDC's the clock-to-output tables keep
+``write_timing_model``'s slopes, which leave out the derates: they are
+estimates there, within a few percent of the arc.

@@ -4,9 +4,9 @@ Phlox-SED runs
 One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
-beside this table. ``signoff.csv`` holds the main figures of run r14, as
-``signoff run --record`` wrote them, and later sign-off runs are compared
-with it.
+beside this table. ``signoff.csv`` holds the main figures of run r17's
+build, as ``signoff run --record`` wrote them, and later sign-off runs are
+compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,29 @@ with it.
      - 0 router, 0 deck
      - 44,768
      - 6,283
+   * - r17
+     - 9e79b06
+     - two builds side by side; mirroring and route stage made to repeat,
+       bounded timing models; equal at every stage, SIGNOFF PASS with
+       --record
+     - +36.2
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 deck
+     - 44,753
+     - 6,281
+   * - r18
+     - 9e79b06
+     - release 1.0.1: two builds of commit e892f3f from empty folders, both
+       SIGNOFF PASS, equal; release run and two more DRC draws
+     - +36.2
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 deck
+     - 44,753
+     - 6,281
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

@@ -105,9 +105,10 @@ for folder in views flow/views flow/reports; do
 done
 
 # STAGE LOGS
-# Lines that carry run times or memory are taken out.
+# Lines that carry run times or memory are taken out, the ORFS summary row
+# (stage, seconds, megabytes, database hash) among them.
 filter() {
-  grep -v -i -E 'elapsed|runtime|seconds|cpu time|time:|time spent|wall|memory|peak|[0-9]+ ?MB\b|[0-9]+:[0-9]{2}:[0-9]{2}|done in [0-9]+ s' "$1"
+  grep -v -i -E 'elapsed|runtime|seconds|cpu time|time:|time spent|wall|memory|peak|[0-9]+ ?MB\b|[0-9]+:[0-9]{2}:[0-9]{2}|done in [0-9]+ s|^[0-9a-z_]+ +[0-9]+ +[0-9]+ +[0-9a-f]{20}$' "$1"
 }
 for file in $( (cd "$a/flow/logs" && ls *.log; cd "$b/flow/logs" && ls *.log) | sort -u); do
   if [ -f "$a/flow/logs/$file" ] && [ -f "$b/flow/logs/$file" ]; then

@@ -9,22 +9,26 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Final block](runs/r15_units.png)
+![Final block](runs/r18_units.png)
 
-The picture shows the final database of run r15: the seven SRAM macros in
+The picture shows the final database of run r18: the seven SRAM macros in
 a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: release 1.0, signed off at commit 4872bc5 (tag `v1.0`).** Run
-r15 built the block from a clean checkout of commit f8012a1 and failed only
-the comparison of the committed views, which came from an earlier build of
-the same inputs (see Open items). Commit 4872bc5 holds r15's views and
-changes nothing else that the build reads. In r15's checkout at that
-commit, run r16 ran `make signoff` (every flow stage up to date, the views
-built again) and then `signoff run signoff/phlox_sed.toml --release`. Both
-ended in SIGNOFF PASS for both modes, with `signoff/pending` and
-`tb/pending` empty, and every one of the project's own checks passed.
+**Status: release 1.0.1, signed off at commit e892f3f.** Run r18 cloned
+that commit twice and ran `make signoff` in both clones side by side, each
+from an empty build folder at eight threads. The two builds are equal at
+every stage (`tests/compare_builds.sh`: every database file, the GDS and
+SPEF with their dates taken out, a DEF of the final database, every view
+and report). Both ended in SIGNOFF PASS with every one of the project's own
+checks passing, and `signoff run signoff/phlox_sed.toml --release` then
+passed on the first build, with `signoff/pending` and `tb/pending` empty.
+Release 1.0.1 has release 1.0's RTL, outline and targets. It changes how
+the block is built, so that a build of the release commit repeats exactly
+(run r17), and the hand-off timing models, which are now never optimistic
+against the block at the SDC's loads. Commits after e892f3f change only
+documents, run records and the filter of `tests/compare_builds.sh`.
 
 The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
 5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
@@ -34,31 +38,33 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the release run r16 on the GDS of run r15 unless the last
+Figures are from the release run r18 (commit e892f3f) unless the last
 column says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +37.9 ps at SS | r16 |
-| Hold | every corner | +28.0 ps at SS, +16.9 ps at TT, +9.7 ps at FF | r16 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +86.9 ps at SS, +40.6 ps at FF | r16 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 245.9 / 62.9 ps at SS, 164.3 / 51.6 ps at FF | r16, `make clock-report` |
-| Mean clock arrival at the port registers | none | 206.0 ps at SS, 156.8 ps at TT, 130.3 ps at FF | r16 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r16, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r16 |
-| Static IR drop | 3% per rail | 2.42% VDD, 2.70% VSS | r16 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 244.7 ps at FF against 320 | r16 |
-| DRC | no class beyond a stock block's | none | r16 |
-| SLVT share | at most 35% of cells | 20.6% | r16, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r16 |
-| Latency | at most 20 cycles | 18 | r16 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,768 placed, 6,283 um2, 57.3% of the core; 42,684 synthesized | r16 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r16, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r16, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r16 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r16 |
-| Hand-off views | equal to the ones built | LEF, three Liberty models, four SDC files and the pin order equal | r16 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r16 |
+| Clock | 941 ps at SS | setup WNS +36.2 ps at SS | r18 |
+| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | r18 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | r18 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | r18, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | r18 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r18, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r18 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | r18 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | r18 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | r18 |
+| SLVT share | at most 35% of cells | 20.6% | r18, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r18 |
+| Latency | at most 20 cycles | 18 | r18 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | r18 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r18, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r18, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r18 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r18 |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | r17, r18, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | r18 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | r18, `make views` |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r18 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -67,7 +73,7 @@ before it, on each port, and `rpt_tready` drops for one to three cycles
 with a 2% chance in each cycle. The pairs next to a configuration, mask or
 dump packet, and the first sweep, are not measured.
 
-### What release 1.0 checked and what it did not
+### What release 1.0.1 checked and what it did not
 
 The release run judged every group of the sign-off command in both modes:
 the testbench on the RTL and the gate-level netlist, coverage and mutants,
@@ -78,18 +84,23 @@ capacitance and fanout, placement, routing, the power grid and static IR
 drop, DRC, LVS, the goals, the record and the rebuilt views. The project's
 own checks covered insertion delay and skew at SS and FF, the scan shift
 simulation through every chain, the four-state reset simulation, the Vt
-mix and the floorplan and scan targets. These were not checked, or only
-in part:
+mix and the floorplan and scan targets, on both builds. `make views`
+checked the timing models against the block at SS, TT and FF, and
+`tests/compare_builds.sh` compared the two builds. These were not checked,
+or only in part:
 
-- DRC: the deck ran on 59 of the die's 294 windows, and the 17 rules that
-  stock blocks break (16,435 markers) are not judged. OpenROAD's own DRC
-  markers were classified only on run r13's database.
+- DRC: each run of the deck covers 59 of the die's 294 windows. The
+  release run and two more draws (`--seed 2` and `--seed 3`) on the same
+  GDS covered 108 different windows, 37% of the die, with no violation;
+  the other 186 windows were not checked. The 17 rules that stock blocks
+  break are not judged (16,269 markers in the release run's windows, 18
+  such rules in the `--seed 3` draw). OpenROAD's own
+  DRC markers were classified only on run r13's database.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted. The SRAMs are black boxes
   taken as their LEF pins.
 - Equivalence: compared with `scan_en` at 0 only and without the
-  `scan_out` ports; 60 of 18,675 compare points rest on 20,000 random
-  cycles instead of a proof.
+  `scan_out` ports.
 - Crossings: the shift mode only shifts the chains and was not searched.
 - Power and drop: the activity comes from a simulation without cell
   delays, so glitch power is left out, and the SRAMs' power is the
@@ -101,9 +112,15 @@ in part:
   and one survives (see Open items).
 - Flat timing across a hierarchy does not apply to a flat block, and no
   [[fault]] is configured.
-- The Liberty models leave out the derates and the early clock-to-output
-  (see Open items). Their agreement with the block is shown in the
-  integration notes, not checked by the command.
+- Timing models: judged at the SDC's loads and with the block's port
+  timing only; their clock-to-output tables at other loads keep
+  `write_timing_model`'s slopes, which leave out the derates. The sign-off
+  command compares the committed models with the built ones but does not
+  time them.
+- Repeatability: shown on two builds at a time, at eight threads, on this
+  machine. The route stage's incremental global route was seen to store its
+  guides in a varying order and is no longer used there; the ECO stage
+  keeps one, which gave equal files in every run seen (run r17).
 
 ## Layout of the repository
 
@@ -115,8 +132,8 @@ in part:
 | `flow/` | ORFS synthesis settings, constraints by mode, own OpenROAD stages |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | runs table, run records, pictures |
-| `tests/` | the CI steps |
-| `views/` | hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of each mode at SS and FF, pin order |
+| `tests/` | the CI steps, the sign-off steps, the build comparison and their test benches |
+| `views/` | hand-off views: LEF abstract, late and early Liberty models at SS, TT and FF, SDC of each mode at each corner, pin order, port timing of the models |
 
 ## Tools
 
@@ -148,26 +165,38 @@ make signoff         # everything to GDS, then signoff and the own checks
 
 Each stage keeps a hash of its inputs and restarts only when they change.
 `build/` may be a link to a cache folder. From an empty build folder,
-`make signoff` took 98 minutes at eight threads in run r15, with other
-runs on the machine: 65 for the flow (35 in routing, 20 in the ECO stage),
-10 for the views and the rest for the sign-off command and the own checks. Between the flow and
+`make signoff` took 89 minutes at eight threads in run r18, with a second
+build running beside it: 57 for the flow (31 in routing, 17 in the ECO
+stage), the rest for the views, the sign-off command and the own checks.
+Between the flow and
 the sign-off command it runs `make views`, because the sign-off command
-compares the committed views in `views/` with the built ones. On r14's
-database `make views` took 10 minutes at eight threads. Besides
+compares the committed views in `views/` with the built ones. Besides
 `signoff run signoff/phlox_sed.toml` (every group, both modes) it runs the
 project's own checks on the final database: insertion delay and skew at SS
 and FF, the scan shift simulation, the four-state reset simulation, the Vt
 mix, and utilization and pin sides. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv` after a change that moves the main figures.
 
+A build repeats exactly at a fixed thread count (eight is the default):
+two builds of one commit from empty build folders give equal database
+files at every stage, an equal GDS apart from its dates, and equal views
+(runs r17 and r18), also with another build running beside them.
+`tests/compare_builds.sh BUILD_A BUILD_B` compares two build folders stage
+by stage and fails on any difference. Builds at another `NUM_CORES` were
+not compared and may differ.
+
 `make views` writes every hand-off view into `build/views`: the GDS, the
-netlist and the SPEF (never committed), the LEF abstract, the Liberty
-models at SS, TT and FF, the SDC of each mode at SS and FF, the pin order
-and the port timing of the models against the block. After any change to
-the layout, the text views are copied into `views/` and committed with it:
+netlist and the SPEF (never committed), the LEF abstract, a late and an
+early Liberty model at SS, TT and FF, the SDC of each mode at each corner,
+the pin order and the port timing of the models against the block, and it
+fails if any model figure is optimistic against the block. The
+integration notes, section Views, say how to read the models. After any
+change to the layout, the text views are copied into `views/` and
+committed with it:
 
 ```
-cp build/views/phlox_sed.lef build/views/phlox_sed.pins build/views/phlox_sed_*.lib build/views/phlox_sed_*.sdc views/
+cp build/views/phlox_sed.lef build/views/phlox_sed.pins build/views/phlox_sed_*.lib \
+   build/views/phlox_sed_*.sdc build/views/port_timing.txt views/
 ```
 
 ## Test command
@@ -187,8 +216,9 @@ shift simulation (`make scan-sim`) and the four-state reset simulation
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit f8012a1 with an empty HOME it took 15 minutes at three
-threads, with a clean `make signoff` running beside it.
+clone of commit e892f3f with an empty HOME and no other environment than
+`PATH` and `FLOW_HOME`, it took 12 minutes at three threads (7 passed, 0 failed), with the
+two builds of run r18 running beside it.
 
 ## Open items
 
@@ -201,24 +231,20 @@ known and left as they are:
   The Phlox-SED specification, section Clocking, reset and scan, gives the
   reason. The sign-off's mutant run counts it as a survivor, not as
   proved equivalent.
-- The Liberty models leave out the block's derates, so they ask 9 to 28 ps
-  less input setup and 9 to 17 ps less hold than the block. They carry only
-  the late clock-to-output, which the SoC's timer also takes for hold, and
-  the early one is up to 229 ps shorter on `obs_tready` and `ref_tready`.
-  The integration notes (section Views) give the block's own figures.
+- The timing models are bounded by the block's port figures at the SDC's
+  loads. At other loads their clock-to-output tables keep
+  `write_timing_model`'s slopes, which leave out the derates, so they are
+  estimates there (integration notes, section Port timing of the models).
 - The port hold repair puts two hold buffers ahead of every load of
-  `rpt_tready`, whose path into the obs port's stall register keeps
-  +48.9 ps of setup at SS (run r16).
-- The static drop on VSS is 2.70% against 3%, at a clock leaf buffer in the
-  channel between the `u_avg_obs` macros (runs r14 and r16).
-- Two clean builds of one commit need not give equal views. The clock-tree
-  stage's `optimize_mirroring` mirrored 14,027 cells in run r15 and 14,025
-  in run r14 from the same placed database, and the routing and port timing
-  differ slightly from there (SS mean arrival 205.6 against 205.7 ps). A
-  fresh `make signoff` can therefore fail the rebuilt check until that pass
-  repeats exactly or is left out. The release was signed off on r15's own
-  build (runs r15 and r16).
-- The ECO stage takes about 16 minutes, most of it in router passes over
+  `rpt_tready`, whose path into the obs port's stall register is the
+  block's worst setup path, +36.2 ps at SS (run r18).
+- The static drop on VSS is 2.72% against 3%, at a clock leaf buffer at
+  (35.3, 114.5) um under the macro row (run r18).
+- The ECO stage keeps an incremental global route, which gave equal
+  database files in every run seen but is not shown to repeat by
+  construction; the route stage's incremental global route did not (run
+  r17). Thread counts other than eight were not tried.
+- The ECO stage takes 17 to 23 minutes, most of it in router passes over
   the whole die, and it routes the clock root nets again. Its router patched
   two nets outside its reroute set in run r13, each by one shape, and
   OpenROAD's own DRC check reports 566 markers on r13's final database,
