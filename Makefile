@@ -130,3 +130,6 @@ include flow/backend.mk
 
 # OWN CHECKS
 include tests/checks.mk
+
+# RELEASE 1.1
+include flow/eco.mk

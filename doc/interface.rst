@@ -214,8 +214,9 @@ The result always lies between the old average and ``L``, so it fits 16
 bits. Both spectra use the same ``k``.
 
 Direct mode is entered at reset and on a write of ``CONTROL.RESTART``. It
-ends after a sweep whose summary carries no error flag, so that every bin of
-both spectra has been written by a complete sweep. That sweep still writes
+ends after a sweep whose summary carries none of the error flags 0 to 6, so
+that every bin of both spectra has been written by a complete sweep.
+``PEAKS_DROPPED`` does not hold direct mode. That sweep still writes
 directly, and the sweep after it is the first to average. A sweep that ends
 early writes only the bins that it delivered.
 
@@ -319,6 +320,12 @@ Every word on the report port is 64 bits. Bits 63:62 give the kind.
 
 The sweep number counts summaries since reset, from 0, and wraps at 65536.
 
+Flags 0 to 6 describe the ports and the configuration packets. Flag 7 is
+decoded from the candidate count of the same summary, so firmware can tell
+that a sweep lost peaks without knowing ``D``. It is set exactly when bits
+39:28 exceed ``D``, on a sweep that ended early too, and it is never carried
+into the next summary.
+
 .. list-table:: Error flags
    :header-rows: 1
 
@@ -347,8 +354,9 @@ The sweep number counts summaries since reset, from 0, and wraps at 65536.
      - ``SWEEP_DISCARDED``
      - one sweep was discarded on a port since the previous summary
    * - 7
-     - Zero
-     -
+     - ``PEAKS_DROPPED``
+     - the sweep's candidate count is greater than the sorter depth ``D``, so
+       at least one candidate was dropped (release 1.1; zero in release 1.0.1)
 
 .. list-table:: Stored report (``rpt_tuser`` = 1, ``rpt_tlast`` = 0)
    :header-rows: 1
@@ -629,3 +637,17 @@ SRAM contents are not reset. No value read from an SRAM that has not been
 written since reset reaches a port: the averages are written in direct mode
 first, the mask is cleared, and the peak list replays only reports written
 since reset.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change at the ports
+   * - 1.0.1
+     - The first release. Error flag 7 of the sweep summary is zero.
+   * - 1.1
+     - Error flag 7 is ``PEAKS_DROPPED``. No other port, register, packet or
+       report field changes, and the port budgets are those of 1.0.1.
