@@ -1,4 +1,5 @@
-.PHONY: eco-src eco-synth eco-layout eco-views eco-checks eco-picture do-eco-src do-eco-synth do-eco-layout
+.PHONY: eco-src eco-synth eco-layout eco-tree eco-final eco-views eco-checks eco-picture do-eco-src do-eco-synth \
+  do-eco-layout do-eco-final
 
 # RELEASE 1.1 (FUNCTIONAL ECO 1)
 # The patches in eco/ are applied to a copy of the frozen RTL, model and
@@ -33,7 +34,62 @@ eco-synth: eco-src
 do-eco-synth:
 	$(ORFS) WORK_HOME=$(ECO_BUILD)/orfs VERILOG_FILES="$(ECO_VERILOG)" clean_synth synth
 	mkdir -p $(ECO_BUILD)/flow/reports
+	cp $(ECO_ORFS_RESULTS)/1_synth.odb $(ECO_BUILD)/flow/1_synth.odb
 	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_BUILD)/flow/1_synth.v
 	cp $(ECO_ORFS_REPORTS)/synth_stat.txt $(ECO_BUILD)/flow/reports/synth_stat.txt
 	python3 $(SCRIPTS)/synth_units.py $(ECO_BUILD)/flow/reports/synth_stat.txt > $(ECO_BUILD)/flow/reports/synth_units.txt
 	cat $(ECO_BUILD)/flow/reports/synth_units.txt
+
+# LAYOUT ECO
+# The patched cones go into the release database, are placed with every
+# other cell locked and routed incrementally.
+ECO_LAYOUT_SETTINGS := ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER NUM_CORES
+
+eco-layout: eco-synth final
+	@$(STAGE) eco-layout "$(BUILD)/stamps/final $(BUILD)/stamps/eco-synth $(COMMON) $(SCRIPTS)/eco_function.tcl \
+	  eco/peaks_dropped.tcl $(SDC_FILE)" "$(ECO_LAYOUT_SETTINGS)" $(MAKE) --no-print-directory do-eco-layout
+
+do-eco-layout:
+	mkdir -p $(ECO_BUILD)/flow
+	ECO_PLAN=eco/peaks_dropped.tcl ECO_START_DB=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final.spef \
+	  ECO_NETLIST_DB=$(ECO_BUILD)/flow/1_synth.odb ECO_OUT=$(ECO_BUILD)/flow $(OPENROAD) $(SCRIPTS)/eco_function.tcl
+
+# FINISH, VIEWS AND OWN CHECKS
+# The frozen finish stage, views recipe and checks run unchanged in a folder
+# whose build/flow is the ECO's, with links to this checkout's files.
+ECO_TREE := $(ECO_BUILD)/tree
+ECO_IN_TREE := cd $(ECO_TREE) && $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES)
+
+eco-tree:
+	@rm -rf $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)/build $(ECO_BUILD)/flow
+	@for item in Makefile flow tests rtl eco; do ln -s $(CURDIR)/$$item $(ECO_TREE)/$$item; done
+	@ln -s $(CURDIR)/$(ECO_BUILD)/flow $(ECO_TREE)/build/flow
+
+eco-final: eco-layout
+	@$(STAGE) eco-final "$(BUILD)/stamps/eco-layout $(COMMON) $(SCRIPTS)/finish.tcl $(SDC_FILE)" "$(FINAL_SETTINGS)" \
+	  $(MAKE) --no-print-directory do-eco-final
+
+do-eco-final: eco-tree
+	cd $(ECO_TREE) && $(OPENROAD) flow/scripts/finish.tcl
+
+eco-views: eco-final eco-tree
+	$(ECO_IN_TREE) -o final views
+	rm -rf $(ECO_BUILD)/views
+	mv $(ECO_TREE)/build/views $(ECO_BUILD)/views
+
+eco-picture: eco-final eco-tree
+	$(ECO_IN_TREE) -o final picture
+
+# Each check is run whatever the others give, and the target fails if any
+# failed.
+eco-checks: eco-final eco-tree
+	@status=0; \
+	$(ECO_IN_TREE) clock-report CLOCK_DB=build/flow/6_final.odb || status=1; \
+	$(ECO_IN_TREE) scan-sim SCAN_INPUT=build/flow/6_final.odb \
+	  SCAN_REPORT=$(CURDIR)/$(BUILD)/reports/scan_chains.txt || status=1; \
+	$(ECO_IN_TREE) xsim XSIM_INPUT=build/flow/6_final.odb || status=1; \
+	(cd $(ECO_TREE) && VT_DB=build/flow/6_final.odb $(OPENROAD) flow/scripts/check_vt.tcl) || status=1; \
+	$(ECO_IN_TREE) check-floorplan PLACED_DB=build/flow/6_final.odb || status=1; \
+	exit $$status

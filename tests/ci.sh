@@ -29,6 +29,12 @@ step lock signoff lock
 step function signoff run signoff/phlox_sed.toml --only lock,design,bench,coverage,mutants -j "$CORES" \
   --out build/signoff/ci_function
 
+# RELEASE 1.1 BENCH
+# The patched RTL, model and testbench of the ECO, applied to a copy.
+step eco-sources make eco-src
+step eco-function signoff run signoff/phlox_sed_eco1.toml --only lock,design,bench,coverage,mutants -j "$CORES" \
+  --out build/signoff/ci_eco_function
+
 # FLOW THROUGH PLACEMENT
 # The place stage stops on an unconstrained endpoint, an unmatched name, an
 # illegal macro or an unconnected supply.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Rebuilds to GDS and the views, then runs the sign-off command and the
-# project's own checks.
+# project's own checks, for release 1.0.1 and then for the ECO of release 1.1.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,15 @@ step scan make scan-sim SCAN_INPUT=build/flow/6_final.odb
 step reset make xsim XSIM_INPUT=build/flow/6_final.odb
 step vt env VT_DB=build/flow/6_final.odb openroad -no_init -exit flow/scripts/check_vt.tcl
 step floorplan make check-floorplan PLACED_DB=build/flow/3_5_scan.odb
+
+# RELEASE 1.1
+# The functional ECO on the release 1.0.1 database, its views, its own
+# sign-off configuration and the same checks on its final layout.
+step eco-build make eco-final NUM_CORES="$CORES"
+step eco-views make eco-views NUM_CORES="$CORES"
+step eco-signoff signoff run signoff/phlox_sed_eco1.toml -j "$CORES" --out build/signoff/phlox_sed_eco1 \
+  ${SIGNOFF_ARGS:-}
+step eco-checks make eco-checks NUM_CORES="$CORES"
 
 echo
 if [ "$failed" -gt 0 ]; then
