@@ -48,7 +48,8 @@
       "+test=stalls +seed=3",
       "+test=dump",
       "+test=direct +seed=4",
-      "+test=latency"
+      "+test=latency",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",

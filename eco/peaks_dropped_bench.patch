@@ -29,7 +29,27 @@
        sweeps_ended++;
 --- a/tb/phlox_sed_tb.sv
 +++ b/tb/phlox_sed_tb.sv
-@@ -586,10 +586,12 @@
+@@ -436,6 +436,7 @@
+   int     dumps_checked;
+   int     resets_applied;
+   int     abandoned_words;
++  logic [63:0] summary_words [$];   // every sweep summary sent since the last reset
+ 
+   // cycles per pair
+   bit     obs_open;
+@@ -574,7 +575,10 @@
+                      words_checked, describe(want.data, want.last, want.user), want.last, want.user,
+                      describe(rpt_tdata, rpt_tlast, rpt_tuser), rpt_tlast, rpt_tuser));
+     words_checked++;
+-    if (want.last && !want.user) sweeps_checked++;
++    if (want.last && !want.user) begin
++      sweeps_checked++;
++      summary_words.push_back(rpt_tdata);
++    end
+     if (want.last && want.user) dumps_checked++;
+     if (want.user && !want.last) stored_words_seen++;
+     if (want.last && !want.user && rpt_tdata[39:28] > 63) begin
+@@ -586,10 +590,12 @@
    endfunction
  
    // A pair is measured when both sweeps were offered back to back with no
@@ -44,7 +64,15 @@
          && packet_beats_seen == start_packets) begin
        cycles = int'(at_edge - start_edge - (withheld_total - start_withheld));
        if (pairs_measured == 0 || cycles < pair_cycles_min) pair_cycles_min = cycles;
-@@ -1115,7 +1117,7 @@
+@@ -640,6 +646,7 @@
+   function automatic void reset_monitor();
+     abandoned_words += model.expected.size();
+     model.reset();
++    summary_words.delete();
+     start_valid   = 0;
+     latency_armed = 0;
+     obs_open      = 0;
+@@ -1115,7 +1122,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -53,7 +81,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1133,7 +1135,7 @@
+@@ -1133,7 +1140,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -62,7 +90,7 @@
  
      // full mask load
      step_name = "full mask load";
-@@ -1145,7 +1147,7 @@
+@@ -1145,7 +1152,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -71,7 +99,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1157,20 +1159,20 @@
+@@ -1157,20 +1164,20 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -95,7 +123,7 @@
  
      // writes queued behind a sweep apply to the next one
      step_name = "writes behind a sweep";
-@@ -1366,11 +1368,13 @@
+@@ -1366,11 +1373,13 @@
    endtask
  
    // one error case, then a clean sweep
@@ -110,7 +138,7 @@
    endtask
  
    task automatic framed_sweep(int obs_beats, int obs_last_at, int ref_beats, int ref_last_at,
-@@ -1379,7 +1383,7 @@
+@@ -1379,7 +1388,7 @@
      stim.queue_obs_beats(0, obs_beats, obs_last_at);
      stim.queue_ref_beats(0, ref_beats, ref_last_at);
      wait_idle();
@@ -119,7 +147,7 @@
              $sformatf("stimulus gave flags %02h, planned %02h", model.last_flags, flags));
      clean_sweep();
    endtask
-@@ -1410,7 +1414,7 @@
+@@ -1410,7 +1419,7 @@
      stim.queue_register(ADDR_GAIN, 32'(300));
      stim.queue_dump(1);
      wait_idle();
@@ -128,7 +156,7 @@
      clean_sweep();
  
      step_name = "late tlast";
-@@ -1427,7 +1431,7 @@
+@@ -1427,7 +1436,7 @@
      stim.push_obs(stim.register_beat(ADDR_CONTROL, 32'h0000_0003, 1), 1, 1, 0);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -137,7 +165,7 @@
      clean_sweep();
  
      // long drop on each port
-@@ -1441,7 +1445,7 @@
+@@ -1441,7 +1450,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -146,7 +174,7 @@
              "long drop on obs");
      clean_sweep();
  
-@@ -1455,7 +1459,7 @@
+@@ -1455,7 +1464,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -155,7 +183,7 @@
              "long drop on ref");
      clean_sweep();
  
-@@ -1472,7 +1476,7 @@
+@@ -1472,7 +1481,7 @@
        stim.queue_sweep();
      end
      wait_idle();
@@ -164,7 +192,7 @@
              "two lost observation tlasts");
      clean_sweep();
  
-@@ -1485,7 +1489,7 @@
+@@ -1485,7 +1494,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -173,7 +201,7 @@
      clean_sweep();
  
      // packets inside a sweep are discarded
-@@ -1505,7 +1509,7 @@
+@@ -1505,7 +1514,7 @@
      stim.queue_obs_beats(2047, 1, 2047);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -182,7 +210,7 @@
      clean_sweep();
  
      // reserved opcodes
-@@ -1524,7 +1528,7 @@
+@@ -1524,7 +1533,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -191,7 +219,7 @@
      clean_sweep();
  
      // long dump packet is executed and flagged
-@@ -1533,7 +1537,7 @@
+@@ -1533,7 +1542,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -200,7 +228,7 @@
      clean_sweep();
  
      step_name = "unknown address and odd mask packet";
-@@ -1551,7 +1555,7 @@
+@@ -1551,7 +1560,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -209,7 +237,7 @@
      clean_sweep();
    endtask
  
-@@ -1687,7 +1691,7 @@
+@@ -1687,7 +1696,7 @@
      stim.queue_obs_beats(0, 1001, 1000);
      stim.queue_ref_beats(0, 1001, 1000);
      wait_idle();
@@ -218,7 +246,7 @@
  
      step_name = "averaging with k 7";
      for (int s = 0; s < 4; s++) begin
-@@ -1711,7 +1715,7 @@
+@@ -1711,7 +1720,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -227,7 +255,201 @@
      stim.workload_spectra();
      stim.queue_sweep();
      stim.workload_spectra();
-@@ -1860,6 +1864,8 @@
+@@ -1752,6 +1761,185 @@
+     $display("BENCH latency %0d cycles", latency_max);
+   endtask
+ 
++  // Probes sit on even bins below `span`, spread evenly, with random
++  // amplitudes from `low` to `high`. At 2048 probes over the full sweep every
++  // even bin is a candidate, the most that a sweep can hold.
++  function automatic void spread_probes(int count, int span, int low, int high);
++    int bin;
++    for (int k = 0; k < count; k++) begin
++      bin = 2 * ((k * (span / 2)) / count);
++      stim.set_probe(bin, iq(stim.random_range(low, high), 0), iq(0, 0));
++    end
++  endfunction
++
++  function automatic logic [63:0] planned_summary(int number, int candidates, logic [7:0] flags);
++    int peaks;
++    peaks = (candidates < expected_depth) ? candidates : expected_depth;
++    return {2'b10, 6'(peaks), 16'(number), 12'(candidates), 20'd0, flags};
++  endfunction
++
++  // Checks the summary that the port sent for sweep `number` against the
++  // bench's own plan, on top of the model comparison.
++  function automatic void check_summary(string name, int number, int candidates, logic [7:0] flags);
++    logic [63:0] want;
++    logic [63:0] got;
++    want = planned_summary(number, candidates, flags);
++    require(summary_words.size() > number, $sformatf("%s: no summary for sweep %0d", name, number));
++    got = summary_words[number];
++    if (got !== want)
++      fail($sformatf("%s: summary %016h, planned %016h (candidates %0d, flags %02h)",
++                     name, got, want, candidates, flags));
++    $display("BENCH dropped sweep %2d candidates %4d peaks %2d flags %02h PEAKS_DROPPED %0b: %s",
++             number, got[39:28], got[61:56], got[7:0], got[7], name);
++  endfunction
++
++  task automatic dropped_sweep(string name, int candidates, logic [7:0] flags);
++    int number;
++    number = summary_words.size();
++    wait_idle();
++    check_summary(name, number, candidates, flags);
++  endtask
++
++  // full sweep with `count` probes
++  task automatic queue_probe_sweep(int count, int low, int high);
++    stim.probe_background();
++    spread_probes(count, SWEEP_BINS, low, high);
++    stim.queue_sweep();
++  endtask
++
++  // Sweep ending at beat `last_beat` on the early ports, with `count` probes
++  // of which the last rises on the last delivered bin. That bin is a
++  // candidate only because its right neighbour was not delivered.
++  task automatic queue_early_sweep(int count, int last_beat, bit obs_early, bit ref_early);
++    int last_bin;
++    last_bin = 2 * last_beat + 1;
++    stim.probe_background();
++    spread_probes(count - 1, last_bin - 1, 200, 30000);
++    stim.set_probe(last_bin, iq(stim.random_range(200, 30000), 0), iq(0, 0));
++    stim.queue_obs_beats(0, obs_early ? last_beat + 1 : SWEEP_BEATS,
++                         obs_early ? last_beat : SWEEP_BEATS - 1);
++    stim.queue_ref_beats(0, ref_early ? last_beat + 1 : SWEEP_BEATS,
++                         ref_early ? last_beat : SWEEP_BEATS - 1);
++  endtask
++
++  // Direct mode is visible at the ports only through the averages. Each
++  // probe level is far from the one before, so at k = 2 every averaged
++  // probe differs from its directly written value.
++  function automatic void check_mode(string name, bit was_direct, int probe_bins [$]);
++    int written;
++    int level;
++    require(model.last_direct == was_direct,
++            $sformatf("%s: model wrote %s", name, model.last_direct ? "directly" : "averaged"));
++    foreach (probe_bins[k]) begin
++      level   = stim.level_of(stim.obs_bin[probe_bins[k]]);
++      written = model.avg_obs[probe_bins[k]];
++      if (was_direct)
++        require(written == level, $sformatf("%s: bin %0d not written directly", name, probe_bins[k]));
++      else
++        require(written != level,
++                $sformatf("%s: bin %0d average equals its level %0d", name, probe_bins[k], level));
++    end
++    $display("BENCH dropped sweep %2d %s, bin %0d average %5d, level %5d: %s", summary_words.size() - 1,
++             was_direct ? "written directly" : "averaged", probe_bins[0],
++             model.avg_obs[probe_bins[0]], stim.level_of(stim.obs_bin[probe_bins[0]]), name);
++  endfunction
++
++  task automatic test_dropped();
++    int probe_bins [$];
++    int number;
++    int count;
++    step_name = "direct mode";
++    stim.gap_permille  = 0;
++    ready_low_permille = 0;
++
++    // direct mode ends on PEAKS_DROPPED alone
++    // The probe levels go low, high, low and so on.
++    stim.queue_register(ADDR_AVG_SHIFT, 2);
++    for (int k = 0; k < expected_depth + 1; k++) probe_bins.push_back(6 + 80 * k);
++    stim.probe_background();
++    foreach (probe_bins[k]) stim.set_probe(probe_bins[k], iq(stim.random_range(40, 400), 0), iq(0, 0));
++    stim.queue_sweep();
++    dropped_sweep("first sweep after reset, D+1", expected_depth + 1, 8'h80);
++    check_mode("first sweep after reset, D+1", 1, probe_bins);
++    require(!model.direct, "PEAKS_DROPPED held direct mode");
++
++    stim.probe_background();
++    foreach (probe_bins[k]) stim.set_probe(probe_bins[k], iq(stim.random_range(4000, 30000), 0), iq(0, 0));
++    stim.queue_sweep();
++    dropped_sweep("next sweep, D+1", expected_depth + 1, 8'h80);
++    check_mode("next sweep, D+1", 0, probe_bins);
++
++    // RESTART with a packet error
++    stim.queue_register(ADDR_CONTROL, 2);
++    stim.queue_register(8'h07, 0);
++    stim.probe_background();
++    foreach (probe_bins[k]) stim.set_probe(probe_bins[k], iq(stim.random_range(40, 400), 0), iq(0, 0));
++    stim.queue_sweep();
++    dropped_sweep("restart and packet error, D+1", expected_depth + 1, 8'hA0);
++    check_mode("restart and packet error, D+1", 1, probe_bins);
++    require(model.direct, "packet error with PEAKS_DROPPED left direct mode");
++
++    stim.probe_background();
++    foreach (probe_bins[k]) stim.set_probe(probe_bins[k], iq(stim.random_range(4000, 30000), 0), iq(0, 0));
++    stim.queue_sweep();
++    dropped_sweep("direct again, D+1", expected_depth + 1, 8'h80);
++    check_mode("direct again, D+1", 1, probe_bins);
++
++    stim.probe_background();
++    foreach (probe_bins[k]) stim.set_probe(probe_bins[k], iq(stim.random_range(40, 400), 0), iq(0, 0));
++    stim.queue_sweep();
++    dropped_sweep("averaging again, D+1", expected_depth + 1, 8'h80);
++    check_mode("averaging again, D+1", 0, probe_bins);
++
++    // candidate counts
++    // With k at 0 every average equals its level, so the probes alone set
++    // the count.
++    step_name = "candidate counts";
++    stim.queue_register(ADDR_AVG_SHIFT, 0);
++    queue_probe_sweep(expected_depth - 1, 200, 30000);
++    dropped_sweep("D-1", expected_depth - 1, 8'h00);
++    queue_probe_sweep(expected_depth, 200, 30000);
++    dropped_sweep("D", expected_depth, 8'h00);
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    dropped_sweep("D+1", expected_depth + 1, 8'h80);
++    queue_probe_sweep(4 * expected_depth + 8, 200, 30000);
++    dropped_sweep("4D+8", 4 * expected_depth + 8, 8'h80);
++    queue_probe_sweep(SWEEP_BINS / 2, 200, 30000);
++    dropped_sweep("every even bin", SWEEP_BINS / 2, 8'h80);
++
++    // early sweeps
++    step_name = "early sweeps";
++    queue_early_sweep(expected_depth + 1, 700, 1, 0);
++    dropped_sweep("observation early, D+1", expected_depth + 1, 8'h81);
++    queue_early_sweep(expected_depth, 1000, 1, 1);
++    dropped_sweep("both early, D", expected_depth, 8'h05);
++    queue_early_sweep(600, 1500, 0, 1);
++    dropped_sweep("reference early, 600", 600, 8'h84);
++    queue_early_sweep(expected_depth - 1, 300, 0, 1);
++    dropped_sweep("reference early, D-1", expected_depth - 1, 8'h04);
++
++    // back to back, flag 1, 0, 1, 0, 1
++    step_name = "back to back";
++    number = summary_words.size();
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    queue_probe_sweep(expected_depth, 200, 30000);
++    queue_probe_sweep(SWEEP_BINS / 2, 200, 30000);
++    stim.fill_spectra(iq(0, 0), iq(-32768, -32768));
++    stim.queue_sweep();
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    wait_idle();
++    check_summary("back to back 1, D+1", number, expected_depth + 1, 8'h80);
++    check_summary("back to back 2, D", number + 1, expected_depth, 8'h00);
++    check_summary("back to back 3, every even bin", number + 2, SWEEP_BINS / 2, 8'h80);
++    check_summary("back to back 4, none", number + 3, 0, 8'h00);
++    check_summary("back to back 5, D+1", number + 4, expected_depth + 1, 8'h80);
++
++    count = 0;
++    foreach (summary_words[k]) count += summary_words[k][7];
++    $display("BENCH dropped %0d summaries, PEAKS_DROPPED set in %0d and clear in %0d",
++             summary_words.size(), count, summary_words.size() - count);
++  endtask
++
+   // MAIN
+   initial begin
+     int planned_sweeps;
+@@ -1843,6 +2031,7 @@
+       "dump":     begin watchdog_cycles = 60000;  planned_sweeps = 14; test_dump(); end
+       "direct":   begin watchdog_cycles = 60000;  planned_sweeps = 16; test_direct(); end
+       "latency":  begin watchdog_cycles = 20000;  planned_sweeps = 3;  test_latency(); end
++      "dropped":  begin watchdog_cycles = 60000;  planned_sweeps = 19; test_dropped(); end
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+@@ -1860,6 +2049,8 @@
               model.flag_count[0], model.flag_count[1], model.flag_count[2], model.flag_count[3]);
      $display("BENCH flags seen: packet in sweep %0d, packet error %0d, sweep discarded %0d",
               model.flag_count[4], model.flag_count[5], model.flag_count[6]);
