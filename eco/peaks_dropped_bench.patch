@@ -29,7 +29,23 @@
        sweeps_ended++;
 --- a/tb/phlox_sed_tb.sv
 +++ b/tb/phlox_sed_tb.sv
-@@ -436,6 +436,7 @@
+@@ -254,6 +254,15 @@
+       ref_bin[$urandom_range(SWEEP_BINS - 1)] = noise_iq(random_range(100, 32767));
+   endfunction
+ 
++  // Fewer than D tones over a silent observation and a full-scale
++  // reference. The reference stays above every mask value and margin that
++  // the workload writes, so only the tones and bin 0 can be candidates.
++  function void sparse_spectra(int tones);
++    probe_background();
++    for (int k = 0; k < tones; k++)
++      set_probe(3 + 85 * k + random_range(0, 40), noise_iq(random_range(100, 32767)), iq(0, 0));
++  endfunction
++
+   function void random_configuration();
+     logic [63:0] beats [$];
+     logic [7:0]  address;
+@@ -436,6 +445,7 @@
    int     dumps_checked;
    int     resets_applied;
    int     abandoned_words;
@@ -37,7 +53,7 @@
  
    // cycles per pair
    bit     obs_open;
-@@ -574,7 +575,10 @@
+@@ -574,7 +584,10 @@
                       words_checked, describe(want.data, want.last, want.user), want.last, want.user,
                       describe(rpt_tdata, rpt_tlast, rpt_tuser), rpt_tlast, rpt_tuser));
      words_checked++;
@@ -49,7 +65,7 @@
      if (want.last && want.user) dumps_checked++;
      if (want.user && !want.last) stored_words_seen++;
      if (want.last && !want.user && rpt_tdata[39:28] > 63) begin
-@@ -586,10 +590,12 @@
+@@ -586,10 +599,12 @@
    endfunction
  
    // A pair is measured when both sweeps were offered back to back with no
@@ -64,7 +80,7 @@
          && packet_beats_seen == start_packets) begin
        cycles = int'(at_edge - start_edge - (withheld_total - start_withheld));
        if (pairs_measured == 0 || cycles < pair_cycles_min) pair_cycles_min = cycles;
-@@ -640,6 +646,7 @@
+@@ -640,6 +655,7 @@
    function automatic void reset_monitor();
      abandoned_words += model.expected.size();
      model.reset();
@@ -72,7 +88,7 @@
      start_valid   = 0;
      latency_armed = 0;
      obs_open      = 0;
-@@ -1115,7 +1122,7 @@
+@@ -1115,7 +1131,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -81,7 +97,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1133,7 +1140,7 @@
+@@ -1133,7 +1149,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -90,7 +106,7 @@
  
      // full mask load
      step_name = "full mask load";
-@@ -1145,7 +1152,7 @@
+@@ -1145,7 +1161,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -99,7 +115,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1157,20 +1164,20 @@
+@@ -1157,20 +1173,20 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -123,7 +139,67 @@
  
      // writes queued behind a sweep apply to the next one
      step_name = "writes behind a sweep";
-@@ -1366,11 +1373,13 @@
+@@ -1187,6 +1203,8 @@
+ 
+   task automatic test_workload();
+     int    sweeps;
++    int    dropped_set;
++    int    dropped_clear;
+     string summary;
+     step_name = "workload";
+     stim.gap_permille  = 15;
+@@ -1199,7 +1217,9 @@
+                           {15'd0, 1'b1, 4'd0, 12'($urandom_range(SWEEP_BINS - 1))});
+     stim.queue_register(ADDR_TOLERANCE, 3);
+     stim.queue_register(ADDR_AVG_SHIFT, 2);
+-    sweeps = 36;
++    sweeps        = 36;
++    dropped_set   = 0;
++    dropped_clear = 0;
+     for (int s = 0; s < sweeps; s++) begin
+       step_name = $sformatf("workload sweep %0d", s);
+       if (s % 6 == 5) stim.random_configuration();
+@@ -1209,8 +1229,30 @@
+       stim.queue_sweep();
+       wait_queue_below(1200);
+     end
++
++    // sparse and dense sweeps in turn
++    // The workload spectra seldom leave D or fewer candidates, so PEAKS_DROPPED
++    // is cleared by sparse sweeps. RESTART makes a sparse sweep independent
++    // of the averages and lets the next dense sweep write its noise directly.
++    // The tail comes after the measured sweeps, so their pairs are unchanged.
++    for (int s = 0; s < 6; s++) begin
++      step_name = $sformatf("workload tail sweep %0d", s);
++      stim.queue_register(ADDR_CONTROL, 3);
++      if (s % 2 == 0) stim.sparse_spectra(stim.random_range(0, expected_depth - 1));
++      else stim.workload_spectra();
++      stim.queue_sweep();
++      wait_queue_below(1200);
++    end
+     wait_idle();
+ 
++    foreach (summary_words[k]) begin
++      if (summary_words[k][6:0] == 0 && summary_words[k][7]) dropped_set++;
++      if (summary_words[k][7:0] == 0) dropped_clear++;
++    end
++    require(dropped_set > 0 && dropped_clear > 0,
++            $sformatf("PEAKS_DROPPED set on %0d and clear on %0d summaries without other flags",
++                      dropped_set, dropped_clear));
++
+     summary = {$sformatf("BENCH workload gaps %0d per mille of beats (1 to %0d cycles), ",
+                          stim.gap_permille, stim.gap_max),
+                $sformatf("rpt_tready low %0d per mille of cycles (1 to %0d cycles), ",
+@@ -1219,6 +1261,8 @@
+                          withheld_total, edge_count, pairs_measured, depth_seen),
+                $sformatf("cycles per pair %0d, less the depth %0d", pair_cycles_max, pair_cycles_max - depth_seen)};
+     $display("%s", summary);
++    $display("BENCH workload PEAKS_DROPPED set on %0d and clear on %0d of %0d summaries without other flags",
++             dropped_set, dropped_clear, summary_words.size());
+   endtask
+ 
+   task automatic after_reset_stimulus(int variant);
+@@ -1366,11 +1410,13 @@
    endtask
  
    // one error case, then a clean sweep
@@ -138,7 +214,7 @@
    endtask
  
    task automatic framed_sweep(int obs_beats, int obs_last_at, int ref_beats, int ref_last_at,
-@@ -1379,7 +1388,7 @@
+@@ -1379,7 +1425,7 @@
      stim.queue_obs_beats(0, obs_beats, obs_last_at);
      stim.queue_ref_beats(0, ref_beats, ref_last_at);
      wait_idle();
@@ -147,7 +223,7 @@
              $sformatf("stimulus gave flags %02h, planned %02h", model.last_flags, flags));
      clean_sweep();
    endtask
-@@ -1410,7 +1419,7 @@
+@@ -1410,7 +1456,7 @@
      stim.queue_register(ADDR_GAIN, 32'(300));
      stim.queue_dump(1);
      wait_idle();
@@ -156,7 +232,7 @@
      clean_sweep();
  
      step_name = "late tlast";
-@@ -1427,7 +1436,7 @@
+@@ -1427,7 +1473,7 @@
      stim.push_obs(stim.register_beat(ADDR_CONTROL, 32'h0000_0003, 1), 1, 1, 0);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -165,7 +241,7 @@
      clean_sweep();
  
      // long drop on each port
-@@ -1441,7 +1450,7 @@
+@@ -1441,7 +1487,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -174,7 +250,7 @@
              "long drop on obs");
      clean_sweep();
  
-@@ -1455,7 +1464,7 @@
+@@ -1455,7 +1501,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -183,7 +259,7 @@
              "long drop on ref");
      clean_sweep();
  
-@@ -1472,7 +1481,7 @@
+@@ -1472,7 +1518,7 @@
        stim.queue_sweep();
      end
      wait_idle();
@@ -192,7 +268,7 @@
              "two lost observation tlasts");
      clean_sweep();
  
-@@ -1485,7 +1494,7 @@
+@@ -1485,7 +1531,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -201,7 +277,7 @@
      clean_sweep();
  
      // packets inside a sweep are discarded
-@@ -1505,7 +1514,7 @@
+@@ -1505,7 +1551,7 @@
      stim.queue_obs_beats(2047, 1, 2047);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -210,7 +286,7 @@
      clean_sweep();
  
      // reserved opcodes
-@@ -1524,7 +1533,7 @@
+@@ -1524,7 +1570,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -219,7 +295,7 @@
      clean_sweep();
  
      // long dump packet is executed and flagged
-@@ -1533,7 +1542,7 @@
+@@ -1533,7 +1579,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -228,7 +304,7 @@
      clean_sweep();
  
      step_name = "unknown address and odd mask packet";
-@@ -1551,7 +1560,7 @@
+@@ -1551,7 +1597,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -237,7 +313,7 @@
      clean_sweep();
    endtask
  
-@@ -1687,7 +1696,7 @@
+@@ -1687,7 +1733,7 @@
      stim.queue_obs_beats(0, 1001, 1000);
      stim.queue_ref_beats(0, 1001, 1000);
      wait_idle();
@@ -246,7 +322,7 @@
  
      step_name = "averaging with k 7";
      for (int s = 0; s < 4; s++) begin
-@@ -1711,7 +1720,7 @@
+@@ -1711,7 +1757,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -255,7 +331,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      stim.workload_spectra();
-@@ -1752,6 +1761,185 @@
+@@ -1752,6 +1798,185 @@
      $display("BENCH latency %0d cycles", latency_max);
    endtask
  
@@ -441,7 +517,7 @@
    // MAIN
    initial begin
      int planned_sweeps;
-@@ -1843,6 +2031,7 @@
+@@ -1843,6 +2068,7 @@
        "dump":     begin watchdog_cycles = 60000;  planned_sweeps = 14; test_dump(); end
        "direct":   begin watchdog_cycles = 60000;  planned_sweeps = 16; test_direct(); end
        "latency":  begin watchdog_cycles = 20000;  planned_sweeps = 3;  test_latency(); end
@@ -449,7 +525,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1860,6 +2049,8 @@
+@@ -1860,6 +2086,8 @@
               model.flag_count[0], model.flag_count[1], model.flag_count[2], model.flag_count[3]);
      $display("BENCH flags seen: packet in sweep %0d, packet error %0d, sweep discarded %0d",
               model.flag_count[4], model.flag_count[5], model.flag_count[6]);
