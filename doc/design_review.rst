@@ -7,7 +7,8 @@ changes and the budgets. Each finding below was checked against the plan,
 and the plan was changed as the table states. A second reading of the plan
 added the cases S1 to S3. Release 1.0's hand-off added H1 and H2: a build
 of the release from a fresh clone, and its timing models set against the
-block. The test column names the testbench run (the
+block. The ECO plan of release 1.1 was reviewed the same way, from the
+interface change and the plan alone, which added E1 to E10. The test column names the testbench run (the
 ``+test=`` argument) or the flow run that covers each case. Their results
 are in the runs table and in the README.
 
@@ -192,3 +193,95 @@ are in the runs table and in the README.
        optimistic figure. TT gets its SDCs.
      - ``make views`` in runs r17 and r18; the raw models read the same way
        fail it (run r17)
+   * - E1
+     - A candidate count of exactly ``D`` (48) must leave ``PEAKS_DROPPED``
+       clear, and ``D + 1`` must set it. A decode of ``>=`` or one that
+       leaves out the flag would pass sweeps far from ``D``.
+     - check
+     - None needed. The flag is ``sweep_candidates > DEPTH``.
+     - ``dropped`` (47, 48 and 49 candidates, word by word against the
+       model)
+   * - E2
+     - Counts that set only upper count bits (64, 1024, 2048) must set the
+       flag. The ECO script's check that the cone reads all twelve count
+       bits is structural only.
+     - risk
+     - Tests at those counts.
+     - ``dropped`` (200 and 2048 candidates), ``dropped_reset`` (63, 64
+       and 1024)
+   * - E3
+     - On a sweep that ends early the flag must follow the count of the
+       delivered bins, including a last bin that is a candidate only
+       because its neighbour was not delivered, and an end at beat 0.
+     - risk
+     - Tests on each port.
+     - ``dropped`` (early ends with 47 to 600 candidates),
+       ``dropped_reset`` (ends at beat 0)
+   * - E4
+     - A reset between a sweep's last bin and its summary must abandon the
+       summary, and the next summary must carry its own count and flag.
+     - risk
+     - None needed in the logic: the flag is decoded when the next summary
+       is built. The plan states the case and the test list gains it.
+     - ``dropped_reset`` (reset at every offset from the last beat to the
+       summary's transfer, with ``rpt_tready`` high and low)
+   * - E5
+     - The path into the report word register at SS gains the decode. The
+       new cells are placed with every other cell locked and could land
+       far from their drivers, and the nets routed again near them could
+       detour.
+     - risk
+     - The ECO plan gives the path and its slack. The path is timed as a
+       single cycle, and no exception rests on the cycles between the count
+       and the summary.
+     - Run r19 (worst new path +569.8 ps at SS with flow extraction, block
+       setup and hold signed off)
+   * - E6
+     - With the report port stalled, the next sweep's count could reload
+       ``sweep_candidates`` before the previous summary is taken, so that
+       count and flag are both wrong.
+     - risk
+     - None needed. The registered stall stops every stage together, and
+       input is held after a sweep until the sorter has drained, so the
+       count stays stable until its summary is loaded. The plan now names
+       this interlock.
+     - ``dropped_reset`` (sweep N flagged with the port stalled and sweep N
+       + 1 ending at beat 0, and the reverse), ``workload`` (random
+       ``rpt_tready`` with a full-word compare)
+   * - E7
+     - Flag 7 is exact only while ``sweep_flags[7]`` is zero at every
+       summary.
+     - documentation
+     - The plan states that the control's bit 7 is a constant zero and
+       that the register is reset with the others.
+     - The model compares every summary word in every run, so a set
+       ``sweep_flags[7]`` would fail any run with 48 or fewer candidates.
+   * - E8
+     - No run compares release 1.1 with release 1.0.1 outside bit 7, and the
+       ECO removes an inverter in the association stage although only the
+       report stage's netlist changed.
+     - documentation
+     - The inverter is the one cell of the association stage on the old
+       cone. The trace copies it into the new cone, since it follows the
+       patched netlist back to registers, and the original then drives
+       nothing. Every release 1.0.1 run passes on release 1.1 with only
+       the flag added to the model.
+     - Sign-off of run r19 (equivalence of the layout with the patched
+       netlist, frozen table with the eight removed cells), the nine
+       release 1.0.1 runs on the patched design
+   * - E9
+     - Moving the D pin of ``word_data[7]`` could cut a scan chain if the
+       scan path ran through a mux on that pin.
+     - risk
+     - None needed. The register is an SDFH cell with its own SI and SE
+       pins, and the ECO touches only D.
+     - ``make eco-checks`` (scan shift through all eight chains of the ECO
+       layout)
+   * - E10
+     - A derivative with another sorter depth needs the decode to follow
+       ``D``.
+     - documentation
+     - ``DEPTH`` is a parameter of the report stage, set from the top's
+       ``SORT_DEPTH``. The ECO database holds the decode for 48.
+     - Not tested at a second depth, since the top fixes ``SORT_DEPTH``
+

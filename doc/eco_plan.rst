@@ -38,9 +38,9 @@ top, so a derivative with another depth gets the right decode.
   of the RP word register (``u_report/word_data[7]``), which also carries bit
   7 of peak reports, stored reports and the dump trailer. Those words are
   unchanged.
-- ``sweep_flags[7]`` stays in the OR. It loads bit 7 of the control's flags,
-  which is zero in both releases, so the register and its scan position stay
-  as they are.
+- ``sweep_flags[7]`` stays in the OR. It is reset with the other summary
+  registers and loads bit 7 of the control's flags, a constant zero in both
+  releases, so the register and its scan position stay as they are.
 - The control's direct-mode exit reads its own flags 0 to 6 and is not
   changed, so ``PEAKS_DROPPED`` does not hold direct mode.
 - Summaries are never written to the peak list, so dumps are unchanged.
@@ -67,6 +67,11 @@ Cases
    * - Back-to-back sweeps
      - ``sweep_candidates`` is loaded once per sweep, and the flag is never
        held from one summary to the next.
+   * - Report port stalled across the end of a sweep
+     - The registered stall stops every stage together, and input is held
+       after a sweep's last beat until the sorter has drained. The next
+       sweep therefore cannot reach its count load before the summary of
+       this one has been loaded into the word register.
 
 Timing
 ------
@@ -100,7 +105,11 @@ No tool computes the patch. The steps, all run by make:
 4. The cone's cells are created in the release 1.0.1 final database, and its
    inputs are joined to the nets of the registers of the same names. The
    register's D pin moves to the new cone, and the old cells that then drive
-   nothing are removed.
+   nothing are removed. The register is an SDFH scan cell with its own SI
+   and SE pins, so its chain is not touched. The trace follows the patched
+   netlist across unit boundaries, so a cell of another unit that lies on
+   the cone (an inverter of the association stage) is copied as well, and
+   the original is removed once it drives nothing.
 5. Fill cells are taken out, the new cells are legalized with every other
    cell locked, and the new and changed nets, the wires near the new cells
    and the nets with a non-default rule are routed again.
@@ -130,7 +139,18 @@ The ECO has its own sign-off configuration with the same limits as release
   that the ECO removes, each with a reason;
 - goals bound the cells added and removed and the nets routed again.
 
-The testbench of release 1.1 checks the flag on sweeps with ``D - 1``, ``D``,
-``D + 1`` and many more candidates, on sweeps that end early, on
-back-to-back sweeps and in the sustained workload, and checks that the flag
-does not hold direct mode.
+The testbench of release 1.1 checks the flag, word by word against the
+model, on these sweeps:
+
+- ``D - 1``, ``D`` and ``D + 1`` candidates, counts that set single upper
+  count bits (64, 1024 and 2048, the most a sweep can hold), and 200;
+- sweeps that end early on either port, at beat 0 too;
+- back-to-back sweeps whose flag goes from set to clear and back, also with
+  the report port stalled across the end of a sweep;
+- a reset at every cycle between a sweep's last beat and its summary;
+- dumps of a peak list filled by flagged sweeps;
+- the sustained workload, with the flag both set and clear;
+- a flagged sweep without port flags in direct mode, which ends direct mode.
+
+Every release 1.0.1 run is run on release 1.1 too, with only the flag added
+to the model and to the runs' own checks of their flags.

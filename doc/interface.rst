@@ -324,7 +324,13 @@ Flags 0 to 6 describe the ports and the configuration packets. Flag 7 is
 decoded from the candidate count of the same summary, so firmware can tell
 that a sweep lost peaks without knowing ``D``. It is set exactly when bits
 39:28 exceed ``D``, on a sweep that ended early too, and it is never carried
-into the next summary.
+into the next summary. A sweep holds at most 2048 candidates (every other
+bin), so the count never wraps.
+
+Flag 7 reports a loss of peaks, not a fault, and is set on most sweeps of a
+noisy spectrum. Firmware that took any non-zero flag byte as an error in
+release 1.0.1 must test flags 0 to 6 only in release 1.1. The flag changes
+neither the throughput nor the latency.
 
 .. list-table:: Error flags
    :header-rows: 1

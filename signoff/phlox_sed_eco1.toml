@@ -99,23 +99,25 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # HAND-OFF VIEWS
+# The LEF and the pin order are held to release 1.0.1's, since the ECO keeps
+# the outline and the pins. The timing views are release 1.1's own.
 
 [[rebuilt]]
 committed = "views/phlox_sed.lef"
-built = "build/views/phlox_sed.lef"
-
-[[rebuilt]]
-committed = "views/phlox_sed_*.lib"
-built = "build/views/phlox_sed_*.lib"
-
-[[rebuilt]]
-committed = "views/phlox_sed_*.sdc"
-built = "build/views/phlox_sed_*.sdc"
+built = "build/eco/views/phlox_sed.lef"
 
 [[rebuilt]]
 committed = "views/phlox_sed.pins"
-built = "build/views/phlox_sed.pins"
+built = "build/eco/views/phlox_sed.pins"
 
 [[rebuilt]]
-committed = "views/port_timing.txt"
-built = "build/views/port_timing.txt"
+committed = "eco/views/phlox_sed_*.lib"
+built = "build/eco/views/phlox_sed_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/phlox_sed_*.sdc"
+built = "build/eco/views/phlox_sed_*.sdc"
+
+[[rebuilt]]
+committed = "eco/views/port_timing.txt"
+built = "build/eco/views/port_timing.txt"
