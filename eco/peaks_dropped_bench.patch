@@ -45,7 +45,15 @@
    function void random_configuration();
      logic [63:0] beats [$];
      logic [7:0]  address;
-@@ -436,6 +445,7 @@
+@@ -401,6 +410,7 @@
+   int     ready_burst_max;
+   int     ready_low_left;
+   bit     ready_force_low;
++  bit     ready_hold_summary;    // rpt_tready low while a sweep summary is valid
+   bit     sweep_pulse [0:255];   // rpt_tready low this many cycles after a sweep's last beat
+   bit     dump_pulse [0:511];    // and after a dump packet
+ 
+@@ -436,6 +446,7 @@
    int     dumps_checked;
    int     resets_applied;
    int     abandoned_words;
@@ -53,7 +61,15 @@
  
    // cycles per pair
    bit     obs_open;
-@@ -574,7 +584,10 @@
+@@ -490,6 +501,7 @@
+     longint next_edge;
+     next_edge = edge_count + 1;
+     if (ready_force_low) return 1'b0;
++    if (ready_hold_summary && rpt_tvalid && rpt_tlast && !rpt_tuser) return 1'b0;
+     if (next_edge - last_sweep_end_edge < 256 && sweep_pulse[8'(next_edge - last_sweep_end_edge)])
+       return 1'b0;
+     if (next_edge - last_dump_edge < 512 && dump_pulse[9'(next_edge - last_dump_edge)])
+@@ -574,7 +586,10 @@
                       words_checked, describe(want.data, want.last, want.user), want.last, want.user,
                       describe(rpt_tdata, rpt_tlast, rpt_tuser), rpt_tlast, rpt_tuser));
      words_checked++;
@@ -65,7 +81,7 @@
      if (want.last && want.user) dumps_checked++;
      if (want.user && !want.last) stored_words_seen++;
      if (want.last && !want.user && rpt_tdata[39:28] > 63) begin
-@@ -586,10 +599,12 @@
+@@ -586,10 +601,12 @@
    endfunction
  
    // A pair is measured when both sweeps were offered back to back with no
@@ -80,7 +96,7 @@
          && packet_beats_seen == start_packets) begin
        cycles = int'(at_edge - start_edge - (withheld_total - start_withheld));
        if (pairs_measured == 0 || cycles < pair_cycles_min) pair_cycles_min = cycles;
-@@ -640,6 +655,7 @@
+@@ -640,6 +657,7 @@
    function automatic void reset_monitor();
      abandoned_words += model.expected.size();
      model.reset();
@@ -88,7 +104,7 @@
      start_valid   = 0;
      latency_armed = 0;
      obs_open      = 0;
-@@ -1115,7 +1131,7 @@
+@@ -1115,7 +1133,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -97,7 +113,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1133,7 +1149,7 @@
+@@ -1133,7 +1151,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -106,7 +122,7 @@
  
      // full mask load
      step_name = "full mask load";
-@@ -1145,7 +1161,7 @@
+@@ -1145,7 +1163,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -115,7 +131,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1157,20 +1173,20 @@
+@@ -1157,20 +1175,20 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -139,7 +155,7 @@
  
      // writes queued behind a sweep apply to the next one
      step_name = "writes behind a sweep";
-@@ -1187,6 +1203,8 @@
+@@ -1187,6 +1205,8 @@
  
    task automatic test_workload();
      int    sweeps;
@@ -148,7 +164,7 @@
      string summary;
      step_name = "workload";
      stim.gap_permille  = 15;
-@@ -1199,7 +1217,9 @@
+@@ -1199,7 +1219,9 @@
                            {15'd0, 1'b1, 4'd0, 12'($urandom_range(SWEEP_BINS - 1))});
      stim.queue_register(ADDR_TOLERANCE, 3);
      stim.queue_register(ADDR_AVG_SHIFT, 2);
@@ -159,7 +175,7 @@
      for (int s = 0; s < sweeps; s++) begin
        step_name = $sformatf("workload sweep %0d", s);
        if (s % 6 == 5) stim.random_configuration();
-@@ -1209,8 +1229,30 @@
+@@ -1209,8 +1231,30 @@
        stim.queue_sweep();
        wait_queue_below(1200);
      end
@@ -190,7 +206,7 @@
      summary = {$sformatf("BENCH workload gaps %0d per mille of beats (1 to %0d cycles), ",
                           stim.gap_permille, stim.gap_max),
                 $sformatf("rpt_tready low %0d per mille of cycles (1 to %0d cycles), ",
-@@ -1219,6 +1261,8 @@
+@@ -1219,6 +1263,8 @@
                           withheld_total, edge_count, pairs_measured, depth_seen),
                 $sformatf("cycles per pair %0d, less the depth %0d", pair_cycles_max, pair_cycles_max - depth_seen)};
      $display("%s", summary);
@@ -199,7 +215,7 @@
    endtask
  
    task automatic after_reset_stimulus(int variant);
-@@ -1366,11 +1410,13 @@
+@@ -1366,11 +1412,13 @@
    endtask
  
    // one error case, then a clean sweep
@@ -214,7 +230,7 @@
    endtask
  
    task automatic framed_sweep(int obs_beats, int obs_last_at, int ref_beats, int ref_last_at,
-@@ -1379,7 +1425,7 @@
+@@ -1379,7 +1427,7 @@
      stim.queue_obs_beats(0, obs_beats, obs_last_at);
      stim.queue_ref_beats(0, ref_beats, ref_last_at);
      wait_idle();
@@ -223,7 +239,7 @@
              $sformatf("stimulus gave flags %02h, planned %02h", model.last_flags, flags));
      clean_sweep();
    endtask
-@@ -1410,7 +1456,7 @@
+@@ -1410,7 +1458,7 @@
      stim.queue_register(ADDR_GAIN, 32'(300));
      stim.queue_dump(1);
      wait_idle();
@@ -232,7 +248,7 @@
      clean_sweep();
  
      step_name = "late tlast";
-@@ -1427,7 +1473,7 @@
+@@ -1427,7 +1475,7 @@
      stim.push_obs(stim.register_beat(ADDR_CONTROL, 32'h0000_0003, 1), 1, 1, 0);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -241,7 +257,7 @@
      clean_sweep();
  
      // long drop on each port
-@@ -1441,7 +1487,7 @@
+@@ -1441,7 +1489,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -250,7 +266,7 @@
              "long drop on obs");
      clean_sweep();
  
-@@ -1455,7 +1501,7 @@
+@@ -1455,7 +1503,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -259,7 +275,7 @@
              "long drop on ref");
      clean_sweep();
  
-@@ -1472,7 +1518,7 @@
+@@ -1472,7 +1520,7 @@
        stim.queue_sweep();
      end
      wait_idle();
@@ -268,7 +284,7 @@
              "two lost observation tlasts");
      clean_sweep();
  
-@@ -1485,7 +1531,7 @@
+@@ -1485,7 +1533,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -277,7 +293,7 @@
      clean_sweep();
  
      // packets inside a sweep are discarded
-@@ -1505,7 +1551,7 @@
+@@ -1505,7 +1553,7 @@
      stim.queue_obs_beats(2047, 1, 2047);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -286,7 +302,7 @@
      clean_sweep();
  
      // reserved opcodes
-@@ -1524,7 +1570,7 @@
+@@ -1524,7 +1572,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -295,7 +311,7 @@
      clean_sweep();
  
      // long dump packet is executed and flagged
-@@ -1533,7 +1579,7 @@
+@@ -1533,7 +1581,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -304,7 +320,7 @@
      clean_sweep();
  
      step_name = "unknown address and odd mask packet";
-@@ -1551,7 +1597,7 @@
+@@ -1551,7 +1599,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -313,7 +329,7 @@
      clean_sweep();
    endtask
  
-@@ -1687,7 +1733,7 @@
+@@ -1687,7 +1735,7 @@
      stim.queue_obs_beats(0, 1001, 1000);
      stim.queue_ref_beats(0, 1001, 1000);
      wait_idle();
@@ -322,7 +338,7 @@
  
      step_name = "averaging with k 7";
      for (int s = 0; s < 4; s++) begin
-@@ -1711,7 +1757,7 @@
+@@ -1711,7 +1759,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -331,7 +347,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      stim.workload_spectra();
-@@ -1752,6 +1798,185 @@
+@@ -1752,6 +1800,327 @@
      $display("BENCH latency %0d cycles", latency_max);
    endtask
  
@@ -354,7 +370,8 @@
 +
 +  // Checks the summary that the port sent for sweep `number` against the
 +  // bench's own plan, on top of the model comparison.
-+  function automatic void check_summary(string name, int number, int candidates, logic [7:0] flags);
++  function automatic logic [63:0] planned_check(string name, int number, int candidates,
++                                                logic [7:0] flags);
 +    logic [63:0] want;
 +    logic [63:0] got;
 +    want = planned_summary(number, candidates, flags);
@@ -363,6 +380,12 @@
 +    if (got !== want)
 +      fail($sformatf("%s: summary %016h, planned %016h (candidates %0d, flags %02h)",
 +                     name, got, want, candidates, flags));
++    return got;
++  endfunction
++
++  function automatic void check_summary(string name, int number, int candidates, logic [7:0] flags);
++    logic [63:0] got;
++    got = planned_check(name, number, candidates, flags);
 +    $display("BENCH dropped sweep %2d candidates %4d peaks %2d flags %02h PEAKS_DROPPED %0b: %s",
 +             number, got[39:28], got[61:56], got[7:0], got[7], name);
 +  endfunction
@@ -417,6 +440,60 @@
 +             was_direct ? "written directly" : "averaged", probe_bins[0],
 +             model.avg_obs[probe_bins[0]], stim.level_of(stim.obs_bin[probe_bins[0]]), name);
 +  endfunction
++
++  // Sweeps N and N+1 are queued back to back by the caller, with rpt_tready
++  // low from before N's first report or while a summary is valid. It rises
++  // `stall` cycles after N's last beat.
++  task automatic stalled_pair(string name, int stall, int first_count, logic [7:0] first_flags,
++                              int second_count, logic [7:0] second_flags);
++    int     number;
++    int     ended;
++    longint first_end;
++    longint second_end;
++    longint withheld_first;
++    longint withheld_second;
++    longint sent;
++    logic [63:0] first_word;
++    logic [63:0] second_word;
++    string  timing;
++    string  held;
++    held   = ready_force_low ? "from the first report" : "on the summary";
++    number = summary_words.size();
++    wait_sweep_end(1);
++    first_end  = last_sweep_end_edge;
++    withheld_first = withheld_total;
++    ended      = model.sweeps_ended;
++    second_end = -1;
++    sent       = rpt_transfers;
++    while (edge_count < first_end + stall) begin
++      tick();
++      if (second_end < 0 && model.sweeps_ended > ended) begin
++        second_end      = last_sweep_end_edge;
++        withheld_second = withheld_total;
++      end
++    end
++    if (ready_force_low)
++      require(rpt_transfers == sent, $sformatf("%s: report words sent while rpt_tready was low", name));
++    else
++      require(summary_words.size() == number, $sformatf("%s: summary sent while rpt_tready was low", name));
++    ready_force_low    = 0;
++    ready_hold_summary = 0;
++    if (second_end < 0) begin
++      wait_sweep_end(1);
++      second_end      = last_sweep_end_edge;
++      withheld_second = withheld_total;
++    end
++    wait_idle();
++    first_word  = planned_check(name, number, first_count, first_flags);
++    second_word = planned_check(name, number + 1, second_count, second_flags);
++    timing = (second_end - first_end <= stall) ? "during the stall" : "after the stall";
++    $display("BENCH dropped stalled pair %0d and %0d: candidates %0d and %0d, flags %02h and %02h, %s",
++             number, number + 1, first_word[39:28], second_word[39:28], first_word[7:0],
++             second_word[7:0], name);
++    $display("BENCH dropped   rpt_tready low %s to %0d cycles after the last beat of sweep %0d, that of sweep %0d taken %0d cycles after it (%s), %0d less the withheld cycles",
++             held, stall, number, number + 1, second_end - first_end, timing,
++             second_end - first_end - (withheld_second - withheld_first));
++  endtask
 +
 +  task automatic test_dropped();
 +    int probe_bins [$];
@@ -508,6 +585,87 @@
 +    check_summary("back to back 4, none", number + 3, 0, 8'h00);
 +    check_summary("back to back 5, D+1", number + 4, expected_depth + 1, 8'h80);
 +
++    // back to back with the report port stalled
++    step_name = "stalled pairs";
++    ready_force_low = 1;
++    queue_probe_sweep(4 * expected_depth + 8, 200, 30000);
++    stim.probe_background();
++    stim.queue_obs_beats(0, 1, 0);
++    stim.queue_ref_beats(0, 1, 0);
++    stalled_pair("flagged, then beat 0 on both ports", 400, 4 * expected_depth + 8, 8'h80, 0, 8'h05);
++
++    ready_force_low = 1;
++    queue_probe_sweep(SWEEP_BINS / 2, 200, 30000);
++    stim.probe_background();
++    stim.queue_obs_beats(0, 1, 0);
++    stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
++    stalled_pair("flagged, then beat 0 on the observation port", 400, SWEEP_BINS / 2, 8'h80, 0, 8'h01);
++
++    ready_force_low = 1;
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    stim.probe_background();
++    stim.queue_obs_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
++    stim.queue_ref_beats(0, 1, 0);
++    stalled_pair("flagged, then beat 0 on the reference port", 400, expected_depth + 1, 8'h80, 0, 8'h04);
++
++    ready_force_low = 1;
++    queue_probe_sweep(3, 200, 30000);
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    stalled_pair("3 candidates, then flagged", SWEEP_BEATS + 16 + expected_depth + 200, 3, 8'h00,
++                 expected_depth + 1, 8'h80);
++
++    ready_force_low = 1;
++    queue_probe_sweep(0, 200, 30000);
++    queue_probe_sweep(SWEEP_BINS / 2, 200, 30000);
++    stalled_pair("none, then flagged", SWEEP_BEATS + 16 + expected_depth + 200, 0, 8'h00,
++                 SWEEP_BINS / 2, 8'h80);
++
++    // With rpt_tready low only on summaries, N's peak reports leave first
++    // and its summary waits at the port while N+1 is offered.
++    ready_hold_summary = 1;
++    queue_probe_sweep(4 * expected_depth + 8, 200, 30000);
++    stim.probe_background();
++    stim.queue_obs_beats(0, 1, 0);
++    stim.queue_ref_beats(0, 1, 0);
++    stalled_pair("flagged, then beat 0 on both ports", 400, 4 * expected_depth + 8, 8'h80, 0, 8'h05);
++
++    ready_hold_summary = 1;
++    queue_probe_sweep(3, 200, 30000);
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    stalled_pair("3 candidates, then flagged", SWEEP_BEATS + 16 + expected_depth + 200, 3, 8'h00,
++                 expected_depth + 1, 8'h80);
++
++    ready_hold_summary = 1;
++    queue_probe_sweep(expected_depth, 200, 30000);
++    queue_probe_sweep(SWEEP_BINS / 2, 200, 30000);
++    stalled_pair("D, then flagged", SWEEP_BEATS + 16 + expected_depth + 200, expected_depth, 8'h00,
++                 SWEEP_BINS / 2, 8'h80);
++
++    // counts that set one upper count bit alone
++    step_name = "single count bits";
++    queue_probe_sweep(63, 200, 30000);
++    dropped_sweep("63, count bits 5:0", 63, 8'h80);
++    for (int position = 6; position <= 10; position++) begin
++      queue_probe_sweep(1 << position, 200, 30000);
++      dropped_sweep($sformatf("%0d, count bit %0d alone", 1 << position, position), 1 << position, 8'h80);
++    end
++
++    // early end at beat 0 right behind a flagged sweep
++    // The last delivered bin rises, so it is the one candidate.
++    step_name = "early end at beat 0";
++    for (int port = 0; port < 3; port++) begin
++      number = summary_words.size();
++      queue_probe_sweep(expected_depth + 1, 200, 30000);
++      queue_early_sweep(1, 0, port != 1, port != 0);
++      wait_idle();
++      check_summary("flagged before beat 0", number, expected_depth + 1, 8'h80);
++      case (port)
++        0: check_summary("beat 0 on the observation port", number + 1, 1, 8'h01);
++        1: check_summary("beat 0 on the reference port", number + 1, 1, 8'h04);
++        default: check_summary("beat 0 on both ports", number + 1, 1, 8'h05);
++      endcase
++    end
++
 +    count = 0;
 +    foreach (summary_words[k]) count += summary_words[k][7];
 +    $display("BENCH dropped %0d summaries, PEAKS_DROPPED set in %0d and clear in %0d",
@@ -517,15 +675,31 @@
    // MAIN
    initial begin
      int planned_sweeps;
-@@ -1843,6 +2068,7 @@
+@@ -1777,6 +2146,7 @@
+     ready_burst_max        = 1;
+     ready_low_left         = 0;
+     ready_force_low        = 0;
++    ready_hold_summary     = 0;
+     foreach (sweep_pulse[o]) sweep_pulse[o] = 0;
+     foreach (dump_pulse[o]) dump_pulse[o] = 0;
+     edge_count             = 0;
+@@ -1843,6 +2213,7 @@
        "dump":     begin watchdog_cycles = 60000;  planned_sweeps = 14; test_dump(); end
        "direct":   begin watchdog_cycles = 60000;  planned_sweeps = 16; test_direct(); end
        "latency":  begin watchdog_cycles = 20000;  planned_sweeps = 3;  test_latency(); end
-+      "dropped":  begin watchdog_cycles = 60000;  planned_sweeps = 19; test_dropped(); end
++      "dropped":  begin watchdog_cycles = 150000; planned_sweeps = 47; test_dropped(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1860,6 +2086,8 @@
+@@ -1850,6 +2221,7 @@
+     step_name = "final drain";
+     ready_low_permille = 0;
+     ready_force_low    = 0;
++    ready_hold_summary = 0;
+     foreach (sweep_pulse[o]) sweep_pulse[o] = 0;
+     foreach (dump_pulse[o]) dump_pulse[o] = 0;
+     wait_idle(100);
+@@ -1860,6 +2232,8 @@
               model.flag_count[0], model.flag_count[1], model.flag_count[2], model.flag_count[3]);
      $display("BENCH flags seen: packet in sweep %0d, packet error %0d, sweep discarded %0d",
               model.flag_count[4], model.flag_count[5], model.flag_count[6]);
