@@ -49,7 +49,8 @@
       "+test=dump",
       "+test=direct +seed=4",
       "+test=latency",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=dropped_reset"
     ]
   },
   "spec": "doc/specification.rst",

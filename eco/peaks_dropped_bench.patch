@@ -53,15 +53,18 @@
    bit     sweep_pulse [0:255];   // rpt_tready low this many cycles after a sweep's last beat
    bit     dump_pulse [0:511];    // and after a dump packet
  
-@@ -436,6 +446,7 @@
+@@ -436,6 +446,10 @@
    int     dumps_checked;
    int     resets_applied;
    int     abandoned_words;
 +  logic [63:0] summary_words [$];   // every sweep summary sent since the last reset
++  longint summary_edge;
++  logic [63:0] trailer_word;
++  logic [65:0] sent_word;           // last report word transferred, with tlast and tuser
  
    // cycles per pair
    bit     obs_open;
-@@ -490,6 +501,7 @@
+@@ -490,6 +504,7 @@
      longint next_edge;
      next_edge = edge_count + 1;
      if (ready_force_low) return 1'b0;
@@ -69,19 +72,26 @@
      if (next_edge - last_sweep_end_edge < 256 && sweep_pulse[8'(next_edge - last_sweep_end_edge)])
        return 1'b0;
      if (next_edge - last_dump_edge < 512 && dump_pulse[9'(next_edge - last_dump_edge)])
-@@ -574,7 +586,10 @@
+@@ -574,8 +589,16 @@
                       words_checked, describe(want.data, want.last, want.user), want.last, want.user,
                       describe(rpt_tdata, rpt_tlast, rpt_tuser), rpt_tlast, rpt_tuser));
      words_checked++;
 -    if (want.last && !want.user) sweeps_checked++;
+-    if (want.last && want.user) dumps_checked++;
 +    if (want.last && !want.user) begin
 +      sweeps_checked++;
 +      summary_words.push_back(rpt_tdata);
++      summary_edge = edge_count;
 +    end
-     if (want.last && want.user) dumps_checked++;
++    if (want.last && want.user) begin
++      dumps_checked++;
++      trailer_word = rpt_tdata;
++    end
++    sent_word = {rpt_tdata, rpt_tlast, rpt_tuser};
      if (want.user && !want.last) stored_words_seen++;
      if (want.last && !want.user && rpt_tdata[39:28] > 63) begin
-@@ -586,10 +601,12 @@
+       if (depth_sweeps != 0 && depth_seen != int'(rpt_tdata[61:56]))
+@@ -586,10 +609,12 @@
    endfunction
  
    // A pair is measured when both sweeps were offered back to back with no
@@ -96,7 +106,7 @@
          && packet_beats_seen == start_packets) begin
        cycles = int'(at_edge - start_edge - (withheld_total - start_withheld));
        if (pairs_measured == 0 || cycles < pair_cycles_min) pair_cycles_min = cycles;
-@@ -640,6 +657,7 @@
+@@ -640,6 +665,7 @@
    function automatic void reset_monitor();
      abandoned_words += model.expected.size();
      model.reset();
@@ -104,7 +114,7 @@
      start_valid   = 0;
      latency_armed = 0;
      obs_open      = 0;
-@@ -1115,7 +1133,7 @@
+@@ -1115,7 +1141,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -113,7 +123,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1133,7 +1151,7 @@
+@@ -1133,7 +1159,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -122,7 +132,7 @@
  
      // full mask load
      step_name = "full mask load";
-@@ -1145,7 +1163,7 @@
+@@ -1145,7 +1171,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -131,7 +141,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
-@@ -1157,20 +1175,20 @@
+@@ -1157,20 +1183,20 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -155,7 +165,7 @@
  
      // writes queued behind a sweep apply to the next one
      step_name = "writes behind a sweep";
-@@ -1187,6 +1205,8 @@
+@@ -1187,6 +1213,8 @@
  
    task automatic test_workload();
      int    sweeps;
@@ -164,7 +174,7 @@
      string summary;
      step_name = "workload";
      stim.gap_permille  = 15;
-@@ -1199,7 +1219,9 @@
+@@ -1199,7 +1227,9 @@
                            {15'd0, 1'b1, 4'd0, 12'($urandom_range(SWEEP_BINS - 1))});
      stim.queue_register(ADDR_TOLERANCE, 3);
      stim.queue_register(ADDR_AVG_SHIFT, 2);
@@ -175,7 +185,7 @@
      for (int s = 0; s < sweeps; s++) begin
        step_name = $sformatf("workload sweep %0d", s);
        if (s % 6 == 5) stim.random_configuration();
-@@ -1209,8 +1231,30 @@
+@@ -1209,8 +1239,30 @@
        stim.queue_sweep();
        wait_queue_below(1200);
      end
@@ -206,7 +216,7 @@
      summary = {$sformatf("BENCH workload gaps %0d per mille of beats (1 to %0d cycles), ",
                           stim.gap_permille, stim.gap_max),
                 $sformatf("rpt_tready low %0d per mille of cycles (1 to %0d cycles), ",
-@@ -1219,6 +1263,8 @@
+@@ -1219,6 +1271,8 @@
                           withheld_total, edge_count, pairs_measured, depth_seen),
                 $sformatf("cycles per pair %0d, less the depth %0d", pair_cycles_max, pair_cycles_max - depth_seen)};
      $display("%s", summary);
@@ -215,7 +225,7 @@
    endtask
  
    task automatic after_reset_stimulus(int variant);
-@@ -1366,11 +1412,13 @@
+@@ -1366,11 +1420,13 @@
    endtask
  
    // one error case, then a clean sweep
@@ -230,7 +240,7 @@
    endtask
  
    task automatic framed_sweep(int obs_beats, int obs_last_at, int ref_beats, int ref_last_at,
-@@ -1379,7 +1427,7 @@
+@@ -1379,7 +1435,7 @@
      stim.queue_obs_beats(0, obs_beats, obs_last_at);
      stim.queue_ref_beats(0, ref_beats, ref_last_at);
      wait_idle();
@@ -239,7 +249,7 @@
              $sformatf("stimulus gave flags %02h, planned %02h", model.last_flags, flags));
      clean_sweep();
    endtask
-@@ -1410,7 +1458,7 @@
+@@ -1410,7 +1466,7 @@
      stim.queue_register(ADDR_GAIN, 32'(300));
      stim.queue_dump(1);
      wait_idle();
@@ -248,7 +258,7 @@
      clean_sweep();
  
      step_name = "late tlast";
-@@ -1427,7 +1475,7 @@
+@@ -1427,7 +1483,7 @@
      stim.push_obs(stim.register_beat(ADDR_CONTROL, 32'h0000_0003, 1), 1, 1, 0);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -257,7 +267,7 @@
      clean_sweep();
  
      // long drop on each port
-@@ -1441,7 +1489,7 @@
+@@ -1441,7 +1497,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -266,7 +276,7 @@
              "long drop on obs");
      clean_sweep();
  
-@@ -1455,7 +1503,7 @@
+@@ -1455,7 +1511,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -275,7 +285,7 @@
              "long drop on ref");
      clean_sweep();
  
-@@ -1472,7 +1520,7 @@
+@@ -1472,7 +1528,7 @@
        stim.queue_sweep();
      end
      wait_idle();
@@ -284,7 +294,7 @@
              "two lost observation tlasts");
      clean_sweep();
  
-@@ -1485,7 +1533,7 @@
+@@ -1485,7 +1541,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -293,7 +303,7 @@
      clean_sweep();
  
      // packets inside a sweep are discarded
-@@ -1505,7 +1553,7 @@
+@@ -1505,7 +1561,7 @@
      stim.queue_obs_beats(2047, 1, 2047);
      stim.queue_ref_beats(0, SWEEP_BEATS, SWEEP_BEATS - 1);
      wait_idle();
@@ -302,7 +312,7 @@
      clean_sweep();
  
      // reserved opcodes
-@@ -1524,7 +1572,7 @@
+@@ -1524,7 +1580,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -311,7 +321,7 @@
      clean_sweep();
  
      // long dump packet is executed and flagged
-@@ -1533,7 +1581,7 @@
+@@ -1533,7 +1589,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -320,7 +330,7 @@
      clean_sweep();
  
      step_name = "unknown address and odd mask packet";
-@@ -1551,7 +1599,7 @@
+@@ -1551,7 +1607,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -329,7 +339,7 @@
      clean_sweep();
    endtask
  
-@@ -1687,7 +1735,7 @@
+@@ -1687,7 +1743,7 @@
      stim.queue_obs_beats(0, 1001, 1000);
      stim.queue_ref_beats(0, 1001, 1000);
      wait_idle();
@@ -338,7 +348,7 @@
  
      step_name = "averaging with k 7";
      for (int s = 0; s < 4; s++) begin
-@@ -1711,7 +1759,7 @@
+@@ -1711,7 +1767,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      wait_idle();
@@ -347,7 +357,7 @@
      stim.workload_spectra();
      stim.queue_sweep();
      stim.workload_spectra();
-@@ -1752,6 +1800,327 @@
+@@ -1752,6 +1808,479 @@
      $display("BENCH latency %0d cycles", latency_max);
    endtask
  
@@ -493,6 +503,158 @@
 +    $display("BENCH dropped   rpt_tready low %s to %0d cycles after the last beat of sweep %0d, that of sweep %0d taken %0d cycles after it (%s), %0d less the withheld cycles",
 +             held, stall, number, number + 1, second_end - first_end, timing,
 +             second_end - first_end - (withheld_second - withheld_first));
++  endtask
++
++  // Dump right behind two flagged sweeps, from an empty peak list
++  task automatic dump_after_flagged(int stored);
++    int first;
++    int stored_before;
++    int set_count;
++    string name;
++    name = $sformatf("dump of %0d", stored);
++    step_name = name;
++    begin_reset();
++    end_reset(4);
++    first = stored - 2 * expected_depth;
++    stored_before = stored_words_seen;
++    queue_probe_sweep(first, 200, 30000);
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    queue_probe_sweep(4 * expected_depth + 8, 200, 30000);
++    stim.queue_dump(1);
++    wait_idle();
++    void'(planned_check(name, 0, first, 8'h00));
++    void'(planned_check(name, 1, expected_depth + 1, 8'h80));
++    void'(planned_check(name, 2, 4 * expected_depth + 8, 8'h80));
++    require(model.peak_list.size() == stored && stored_words_seen - stored_before == stored,
++            $sformatf("%s: %0d stored reports sent, %0d planned", name, stored_words_seen - stored_before,
++                      stored));
++    require(trailer_word === {2'b11, 53'd0, 9'(stored)},
++            $sformatf("%s: trailer %016h", name, trailer_word));
++    set_count = 0;
++    foreach (model.peak_list[k]) set_count += int'(model.peak_list[k][7]);
++    require(set_count > 0 && set_count < stored,
++            $sformatf("%s: excess bit 7 set in %0d of %0d stored reports", name, set_count, stored));
++    $display("BENCH dropped dump of %0d stored reports after sweeps of %0d, %0d and %0d candidates: trailer %016h bit 7 %0b, excess bit 7 set in %0d and clear in %0d",
++             stored, first, expected_depth + 1, 4 * expected_depth + 8, trailer_word, trailer_word[7],
++             set_count, stored - set_count);
++  endtask
++
++  function automatic string word_name(logic [63:0] data);
++    if (data[63:62] == 2'b10) return $sformatf("summary flags %02h", data[7:0]);
++    return $sformatf("peak rank %0d", data[61:56]);
++  endfunction
++
++  // A flagged sweep, then rst_n low for four cycles, first sampled low
++  // `offset` cycles after the transfer of the sweep's last beat. A sweep of
++  // `next_count` candidates follows the reset.
++  task automatic reset_after_flagged(string mode, int offset, int flagged_count, int next_count);
++    int          due;
++    int          sent;
++    int          checked;
++    int          ended;
++    bit          head_valid;
++    logic [65:0] head;
++    logic [65:0] last_sent;
++    logic [63:0] held;
++    logic [63:0] got;
++    string       head_text;
++    string       held_text;
++    report_t     abandoned [$];
++    step_name = $sformatf("reset %s at offset %0d", mode, offset);
++    ready_force_low    = mode == "rpt_tready low";
++    ready_hold_summary = mode == "summary held";
++    queue_probe_sweep(flagged_count, 200, 30000);
++    wait_sweep_end(1);
++    require(model.last_candidates == flagged_count, $sformatf("%s: flagged sweep has %0d candidates",
++                                                              step_name, model.last_candidates));
++    due = model.expected.size();
++    wait_cycles(offset - 1);
++
++    // what the reset edge finds
++    sent       = due - model.expected.size();
++    head_valid = rpt_tvalid;
++    head       = {rpt_tdata, rpt_tlast, rpt_tuser};
++    last_sent  = sent_word;
++    abandoned  = model.expected;
++    if (mode == "summary held")
++      require(head_valid && head[1] && head[9],
++              $sformatf("%s: no flagged summary held at the reset", step_name));
++    begin_reset();
++    ready_force_low    = 0;
++    ready_hold_summary = 0;
++    queue_probe_sweep(next_count, 200, 30000);
++    ended = model.sweeps_ended;
++
++    // rpt_tlast and rpt_tuser are cleared in the first four cycles, and the
++    // port then holds its word until the next sweep's first report.
++    wait_cycles(4);
++    require(!rpt_tvalid && !rpt_tlast && !rpt_tuser,
++            $sformatf("%s: after four reset cycles rpt_tvalid %0b rpt_tlast %0b rpt_tuser %0b", step_name,
++                      rpt_tvalid, rpt_tlast, rpt_tuser));
++    held = rpt_tdata;
++    rst_n = 1'b1;
++    checked = words_checked;
++    while (!rpt_tvalid) begin
++      tick();
++      if (!rpt_tvalid && (rpt_tdata !== held || rpt_tlast !== 1'b0 || rpt_tuser !== 1'b0))
++        fail($sformatf("%s: idle report port after reset changed from %016h to %s", step_name, held,
++                       describe(rpt_tdata, rpt_tlast, rpt_tuser)));
++      if (edge_count - last_activity_edge > 6000) fail("no report word for 6000 cycles after reset");
++    end
++
++    // nothing of the abandoned sweep after the reset
++    require(model.expected.size() != 0 && model.sweeps_ended == ended + 1,
++            $sformatf("%s: word valid before the next sweep ended: %s", step_name,
++                      describe(rpt_tdata, rpt_tlast, rpt_tuser)));
++    require(rpt_tdata === model.expected[0].data && rpt_tlast === model.expected[0].last,
++            $sformatf("%s: first word after reset %s, expected %s", step_name,
++                      describe(rpt_tdata, rpt_tlast, rpt_tuser),
++                      describe(model.expected[0].data, model.expected[0].last, model.expected[0].user)));
++    wait_idle();
++    require(words_checked - checked == (next_count < expected_depth ? next_count : expected_depth) + 1,
++            $sformatf("%s: %0d words after reset", step_name, words_checked - checked));
++    got = planned_check(step_name, 0, next_count, 8'h00);
++
++    // The idle word after a reset is printed, not checked. The first reset
++    // edges can move an unsent word of the abandoned sweep onto the port.
++    if (!head_valid) head_text = "no word valid";
++    else head_text = {word_name(head[65:2]), " valid"};
++    held_text = $sformatf("%016h", held);
++    if (held === last_sent[65:2]) held_text = "the last word sent";
++    foreach (abandoned[k])
++      if (held === abandoned[k].data)
++        held_text = (k == 0 && head_valid) ? "the withdrawn word" : {"unsent ", word_name(held)};
++    $display("BENCH reset offset %2d, %s: flagged sweep of %0d candidates, %0d of %0d words sent, %s at the reset, idle rpt_tdata after it %s; next summary sweep %0d candidates %0d flags %02h",
++             offset, mode, flagged_count, sent, due, head_text, held_text, got[55:40], got[39:28], got[7:0]);
++  endtask
++
++  task automatic test_dropped_reset();
++    int settle;
++    int flagged [4];
++    stim.gap_permille  = 0;
++    ready_low_permille = 0;
++
++    dump_after_flagged(127);
++    dump_after_flagged(128);
++
++    // offsets run to the edge after the summary's transfer
++    step_name = "reset calibration";
++    queue_probe_sweep(expected_depth + 1, 200, 30000);
++    wait_idle();
++    settle = int'(summary_edge - last_sweep_end_edge);
++    $display("BENCH reset calibration: summary of a flagged sweep sent %0d cycles after its last beat", settle);
++    flagged = '{expected_depth + 1, 64, 4 * expected_depth + 8, SWEEP_BINS / 2};
++    for (int offset = 1; offset <= settle + 1; offset++)
++      reset_after_flagged("rpt_tready high", offset, flagged[offset % 4],
++                          (offset % 2 == 0) ? expected_depth : stim.random_range(0, expected_depth - 1));
++    for (int offset = 1; offset <= settle + 1; offset++)
++      reset_after_flagged("rpt_tready low", offset, flagged[offset % 4],
++                          (offset % 2 == 0) ? expected_depth : stim.random_range(0, expected_depth - 1));
++    for (int offset = settle; offset <= settle + 8; offset++)
++      reset_after_flagged("summary held", offset, flagged[offset % 4],
++                          (offset % 2 == 0) ? expected_depth : stim.random_range(0, expected_depth - 1));
++    $display("BENCH reset offsets 1 to %0d with rpt_tready high and with it low, %0d to %0d with the summary held: %0d resets, each followed by sweep 0 with flag 7 clear",
++             settle + 1, settle, settle + 8, 2 * (settle + 1) + 9);
 +  endtask
 +
 +  task automatic test_dropped();
@@ -675,23 +837,27 @@
    // MAIN
    initial begin
      int planned_sweeps;
-@@ -1777,6 +2146,7 @@
+@@ -1777,6 +2306,10 @@
      ready_burst_max        = 1;
      ready_low_left         = 0;
      ready_force_low        = 0;
 +    ready_hold_summary     = 0;
++    summary_edge           = 0;
++    trailer_word           = '0;
++    sent_word              = '0;
      foreach (sweep_pulse[o]) sweep_pulse[o] = 0;
      foreach (dump_pulse[o]) dump_pulse[o] = 0;
      edge_count             = 0;
-@@ -1843,6 +2213,7 @@
+@@ -1843,6 +2376,8 @@
        "dump":     begin watchdog_cycles = 60000;  planned_sweeps = 14; test_dump(); end
        "direct":   begin watchdog_cycles = 60000;  planned_sweeps = 16; test_direct(); end
        "latency":  begin watchdog_cycles = 20000;  planned_sweeps = 3;  test_latency(); end
 +      "dropped":  begin watchdog_cycles = 150000; planned_sweeps = 47; test_dropped(); end
++      "dropped_reset": begin watchdog_cycles = 900000; planned_sweeps = 150; test_dropped_reset(); end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1850,6 +2221,7 @@
+@@ -1850,6 +2385,7 @@
      step_name = "final drain";
      ready_low_permille = 0;
      ready_force_low    = 0;
@@ -699,7 +865,7 @@
      foreach (sweep_pulse[o]) sweep_pulse[o] = 0;
      foreach (dump_pulse[o]) dump_pulse[o] = 0;
      wait_idle(100);
-@@ -1860,6 +2232,8 @@
+@@ -1860,6 +2396,8 @@
               model.flag_count[0], model.flag_count[1], model.flag_count[2], model.flag_count[3]);
      $display("BENCH flags seen: packet in sweep %0d, packet error %0d, sweep discarded %0d",
               model.flag_count[4], model.flag_count[5], model.flag_count[6]);
