@@ -130,7 +130,15 @@ The ECO has its own sign-off configuration with the same limits as release
   that the ECO removes, each with a reason;
 - goals bound the cells added and removed and the nets routed again.
 
-The testbench of release 1.1 checks the flag on sweeps with ``D - 1``, ``D``,
-``D + 1`` and many more candidates, on sweeps that end early, on
-back-to-back sweeps and in the sustained workload, and checks that the flag
-does not hold direct mode.
+The testbench of release 1.1 checks the flag in these cases:
+
+- sweeps with ``D - 1``, ``D``, ``D + 1`` and many more candidates, and
+  counts that set one upper count bit alone (64 to 1024)
+- sweeps that end early, also at beat 0 on either port
+- back-to-back sweeps, also with ``rpt_tready`` low across both
+- a reset at every cycle from a flagged sweep's last beat to its summary,
+  after which the next summary is sweep 0 with the flag clear
+- the sustained workload, and direct mode, which the flag does not hold
+
+Dumps of 127 and 128 stored reports after flagged sweeps show that bit 7 of
+stored reports and of the dump trailer is unchanged.
