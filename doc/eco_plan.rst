@@ -142,13 +142,15 @@ The ECO has its own sign-off configuration with the same limits as release
 The testbench of release 1.1 checks the flag, word by word against the
 model, on these sweeps:
 
-- ``D - 1``, ``D`` and ``D + 1`` candidates, counts that set single upper
-  count bits (64, 1024 and 2048, the most a sweep can hold), and 200;
+- ``D - 1``, ``D`` and ``D + 1`` candidates, counts that set one upper
+  count bit alone (63 to 1024), 2048 (the most a sweep can hold) and 200;
 - sweeps that end early on either port, at beat 0 too;
 - back-to-back sweeps whose flag goes from set to clear and back, also with
-  the report port stalled across the end of a sweep;
-- a reset at every cycle between a sweep's last beat and its summary;
-- dumps of a peak list filled by flagged sweeps;
+  ``rpt_tready`` low across both;
+- a reset at every cycle from a flagged sweep's last beat to its summary,
+  after which the next summary is sweep 0 with the flag clear;
+- dumps of 127 and 128 stored reports after flagged sweeps, which show that
+  bit 7 of stored reports and of the dump trailer is unchanged;
 - the sustained workload, with the flag both set and clear;
 - a flagged sweep without port flags in direct mode, which ends direct mode.
 
