@@ -8,7 +8,8 @@ and the plan was changed as the table states. A second reading of the plan
 added the cases S1 to S3. Release 1.0's hand-off added H1 and H2: a build
 of the release from a fresh clone, and its timing models set against the
 block. The ECO plan of release 1.1 was reviewed the same way, from the
-interface change and the plan alone, which added E1 to E10. The test column names the testbench run (the
+interface change and the plan alone, which added E1 to E10. Its reset
+cases added E11. The test column names the testbench run (the
 ``+test=`` argument) or the flow run that covers each case. Their results
 are in the runs table and in the README.
 
@@ -207,24 +208,26 @@ are in the runs table and in the README.
        bits is structural only.
      - risk
      - Tests at those counts.
-     - ``dropped`` (200 and 2048 candidates), ``dropped_reset`` (63, 64
-       and 1024)
+     - ``dropped`` (63, 64, 128, 256, 512, 1024, 200 and 2048
+       candidates)
    * - E3
      - On a sweep that ends early the flag must follow the count of the
        delivered bins, including a last bin that is a candidate only
        because its neighbour was not delivered, and an end at beat 0.
      - risk
      - Tests on each port.
-     - ``dropped`` (early ends with 47 to 600 candidates),
-       ``dropped_reset`` (ends at beat 0)
+     - ``dropped`` (early ends on either port with 47 to 600 candidates,
+       and at beat 0 on the observation port, the reference port and both)
    * - E4
      - A reset between a sweep's last bin and its summary must abandon the
        summary, and the next summary must carry its own count and flag.
      - risk
      - None needed in the logic: the flag is decoded when the next summary
        is built. The plan states the case and the test list gains it.
-     - ``dropped_reset`` (reset at every offset from the last beat to the
-       summary's transfer, with ``rpt_tready`` high and low)
+     - ``dropped_reset`` (143 resets: every offset from 1 to 67 cycles
+       after the last beat with ``rpt_tready`` high and low, and 66 to 74
+       with only the summary held, each followed by a sweep of 48 or fewer
+       candidates)
    * - E5
      - The path into the report word register at SS gains the decode. The
        new cells are placed with every other cell locked and could land
@@ -245,9 +248,11 @@ are in the runs table and in the README.
        input is held after a sweep until the sorter has drained, so the
        count stays stable until its summary is loaded. The plan now names
        this interlock.
-     - ``dropped_reset`` (sweep N flagged with the port stalled and sweep N
-       + 1 ending at beat 0, and the reverse), ``workload`` (random
-       ``rpt_tready`` with a full-word compare)
+     - ``dropped`` (sweep N flagged with ``rpt_tready`` low for 400 cycles
+       and sweep N + 1 ending at beat 0, and the reverse, stalled for 2,312
+       cycles), ``workload`` (random ``rpt_tready`` with a full-word
+       compare). With the port stalled the whole block stops, so the
+       overlap cannot be forced from the ports, as the fix says.
    * - E7
      - Flag 7 is exact only while ``sweep_flags[7]`` is zero at every
        summary.
@@ -284,4 +289,16 @@ are in the runs table and in the README.
      - ``DEPTH`` is a parameter of the report stage, set from the top's
        ``SORT_DEPTH``. The ECO database holds the decode for 48.
      - Not tested at a second depth, since the top fixes ``SORT_DEPTH``
+   * - E11
+     - After a reset that abandons a sweep, ``rpt_tdata`` shows an unsent
+       word of that sweep (a peak report, or the summary) until the next
+       word, although the interface said that it keeps the last word sent.
+       A word valid with ``rpt_tready`` high on the reset's first edge was
+       not said to be transferred. Both releases behave so, and
+       ``rpt_tvalid`` is low throughout.
+     - documentation
+     - The interface now states both behaviours under Backpressure. The
+       design is not changed.
+     - ``dropped_reset`` prints the word on ``rpt_tdata`` after each of its
+       143 resets. The print is not checked against the new rule.
 

@@ -383,3 +383,25 @@ block's on ``ref_tready`` and 226 ps on ``obs_tready`` at SS (141 and
 At loads other than the SDC's the clock-to-output tables keep
 ``write_timing_model``'s slopes, which leave out the derates: they are
 estimates there, within a few percent of the arc.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0.1 layout with one functional ECO, error flag
+7 of the sweep summary (``PEAKS_DROPPED``, Phlox-SED interface, Releases).
+Firmware that took any non-zero flag byte as an error must mask flag 7,
+which is set on most sweeps of a noisy spectrum.
+
+The outline, the pins, the pin order, the placement of every release 1.0.1
+cell and the clock tree are unchanged, so ``views/phlox_sed.lef`` and
+``views/phlox_sed.pins`` serve both releases, and the ECO's sign-off
+configuration checks that the ECO's build gives them again. The ECO routes
+the clock-tree nets that have a non-default rule again, and the nets near its
+new cells, so the clock arrivals and the port timing move by a few ps. The
+timing views of release 1.1 are therefore its own, in ``eco/views/``: the six
+Liberty models, the six SDC files and the port timing table, written by
+``make eco-views`` into ``build/eco/views`` in the same way as release
+1.0.1's. Release 1.1's mean clock arrival is 204.1, 154.8 and 128.4 ps at SS, TT
+and FF (204.5, 155.3 and 128.9 ps in release 1.0.1), and the hand-off SDC
+files differ from release 1.0.1's only in the budgets that count from it. In release 1.1's port timing table every model figure also lies on
+the safe side of the block's (run r19).

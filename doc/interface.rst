@@ -614,8 +614,11 @@ Backpressure
 
 ``rpt_tready`` may fall in any cycle. No report word is lost, repeated or
 reordered. While ``rpt_tvalid`` is low, ``rpt_tdata``, ``rpt_tlast`` and
-``rpt_tuser`` keep the last word sent, except during the first four cycles
-of a reset, which clears ``rpt_tlast`` and ``rpt_tuser``. The drain, the report stage and a dump are stopped only by
+``rpt_tuser`` keep the last word sent. A reset is the exception. Its first
+four cycles clear ``rpt_tlast`` and ``rpt_tuser``, and ``rpt_tdata`` can then
+show a word of the abandoned sweep that was never valid, which it keeps
+until the next word. A word that is valid with ``rpt_tready`` high on the
+first edge at which ``rst_n`` is sampled low is transferred on that edge. The drain, the report stage and a dump are stopped only by
 ``rpt_tready``. Missing input beats stop the block only while a sweep or a
 packet is open, from its first beat to its ``tlast``.
 

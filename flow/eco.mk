@@ -59,7 +59,8 @@ do-eco-layout:
 # The frozen finish stage, views recipe and checks run unchanged in a folder
 # whose build/flow is the ECO's, with links to this checkout's files.
 ECO_TREE := $(ECO_BUILD)/tree
-ECO_IN_TREE := cd $(ECO_TREE) && $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES)
+in_tree = (cd $(ECO_TREE) && $(1))
+ECO_MAKE := $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES)
 
 eco-tree:
 	@rm -rf $(ECO_TREE)
@@ -75,21 +76,22 @@ do-eco-final: eco-tree
 	cd $(ECO_TREE) && $(OPENROAD) flow/scripts/finish.tcl
 
 eco-views: eco-final eco-tree
-	$(ECO_IN_TREE) -o final views
+	$(call in_tree,$(ECO_MAKE) -o final views)
 	rm -rf $(ECO_BUILD)/views
 	mv $(ECO_TREE)/build/views $(ECO_BUILD)/views
 
 eco-picture: eco-final eco-tree
-	$(ECO_IN_TREE) -o final picture
+	$(call in_tree,$(ECO_MAKE) -o final picture)
 
 # Each check is run whatever the others give, and the target fails if any
 # failed.
 eco-checks: eco-final eco-tree
 	@status=0; \
-	$(ECO_IN_TREE) clock-report CLOCK_DB=build/flow/6_final.odb || status=1; \
-	$(ECO_IN_TREE) scan-sim SCAN_INPUT=build/flow/6_final.odb \
-	  SCAN_REPORT=$(CURDIR)/$(BUILD)/reports/scan_chains.txt || status=1; \
-	$(ECO_IN_TREE) xsim XSIM_INPUT=build/flow/6_final.odb || status=1; \
-	(cd $(ECO_TREE) && VT_DB=build/flow/6_final.odb $(OPENROAD) flow/scripts/check_vt.tcl) || status=1; \
-	$(ECO_IN_TREE) check-floorplan PLACED_DB=build/flow/6_final.odb || status=1; \
+	$(call in_tree,$(ECO_MAKE) clock-report CLOCK_DB=build/flow/6_final.odb) || status=1; \
+	$(call in_tree,$(ECO_MAKE) scan-sim SCAN_INPUT=build/flow/6_final.odb \
+	  SCAN_REPORT=$(CURDIR)/$(BUILD)/reports/scan_chains.txt) || status=1; \
+	$(call in_tree,$(ECO_MAKE) xsim XSIM_INPUT=build/flow/6_final.odb) || status=1; \
+	$(call in_tree,VT_DB=build/flow/6_final.odb $(OPENROAD) flow/scripts/check_vt.tcl) || status=1; \
+	$(call in_tree,$(ECO_MAKE) check-floorplan PLACED_DB=build/flow/6_final.odb) || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco-checks: FAILED" >&2; fi; \
 	exit $$status

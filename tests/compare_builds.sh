@@ -2,7 +2,8 @@
 # Compares two build folders of one commit, stage by stage: every saved
 # database, the synthesized and final netlists, the SPEF, the GDS, a DEF
 # written from each final database, every file that make views wrote, the
-# flow's reports and the stage logs (with run times taken out). Prints one
+# flow's reports and the stage logs (with run times taken out), and the
+# ECO's databases, layout and views where a build holds them. Prints one
 # line per item and fails on any difference or any file that is missing on
 # either side.
 #
@@ -119,6 +120,35 @@ for file in $( (cd "$a/flow/logs" && ls *.log; cd "$b/flow/logs" && ls *.log) | 
     compare "logs/$file" "$a/flow/logs/$file" "$b/flow/logs/$file"
   fi
 done
+
+# RELEASE 1.1
+# The ECO's databases, netlists, layout and views, when either build holds
+# them.
+if [ -d "$a/eco" ] || [ -d "$b/eco" ]; then
+  for file in 1_synth.odb 1_synth.v 5_3_eco.odb 6_final.odb 6_final.v 6_final.def; do
+    compare "eco/$file" "$a/eco/flow/$file" "$b/eco/flow/$file"
+  done
+  for file in 6_final.spef 6_final.gds; do
+    rm -f "$scratch/a_$file" "$scratch/b_$file"
+    undated "$a/eco/flow/$file" "$scratch/a_$file"
+    undated "$b/eco/flow/$file" "$scratch/b_$file"
+    compare "eco/$file (dates out)" "$scratch/a_$file" "$scratch/b_$file"
+  done
+  for file in $( (cd "$a/eco/views" 2>/dev/null && find . -type f; cd "$b/eco/views" 2>/dev/null && find . -type f) | sort -u); do
+    case "$file" in
+      *.gds|*.spef)
+        name=$(basename "$file")
+        rm -f "$scratch/a_$name" "$scratch/b_$name"
+        undated "$a/eco/views/$file" "$scratch/a_$name"
+        undated "$b/eco/views/$file" "$scratch/b_$name"
+        compare "eco/views/${file#./} (dates out)" "$scratch/a_$name" "$scratch/b_$name" ;;
+      *)
+        compare "eco/views/${file#./}" "$a/eco/views/$file" "$b/eco/views/$file" ;;
+    esac
+  done
+else
+  echo "no ECO build in either folder, release 1.1 not compared"
+fi
 
 echo "$equal equal, $differ differ or missing"
 [ "$differ" -eq 0 ]

@@ -134,6 +134,7 @@ or only in part:
 | `runs/` | runs table, run records, pictures |
 | `tests/` | the CI steps, the sign-off steps, the build comparison and their test benches |
 | `views/` | hand-off views: LEF abstract, late and early Liberty models at SS, TT and FF, SDC of each mode at each corner, pin order, port timing of the models |
+| `eco/` | release 1.1: the RTL and testbench patches, the patched design for the bench, the ECO's plan of registers, and release 1.1's timing views |
 
 ## Tools
 
@@ -160,7 +161,13 @@ make final           # fill, extraction, final timing, GDS
 make picture         # metals of the final GDS, and the units of the final database
 make views           # hand-off views and port timing in build/views
 make bench           # testbench through signoff
-make signoff         # everything to GDS, then signoff and the own checks
+make eco-src         # release 1.1: the eco/ patches applied to a copy of rtl/ and tb/
+make eco-synth       # release 1.1: synthesis of the patched RTL with the frozen settings
+make eco-layout      # release 1.1: the patched cones in the release 1.0.1 final database, routed
+make eco-final       # release 1.1: fill, extraction, final timing, GDS
+make eco-views       # release 1.1: hand-off views and port timing in build/eco/views
+make eco-checks      # release 1.1: the own checks on the ECO's final database
+make signoff         # everything to GDS for both releases, then signoff and the own checks
 ```
 
 Each stage keeps a hash of its inputs and restarts only when they change.
