@@ -84,7 +84,8 @@ eco-picture: eco-final eco-tree
 	$(call in_tree,$(ECO_MAKE) -o final picture)
 
 # Each check is run whatever the others give, and the target fails if any
-# failed.
+# failed. The floorplan check reads the release 1.0.1 floorplan, which the
+# ECO keeps, beside the ECO's final database.
 eco-checks: eco-final eco-tree
 	@status=0; \
 	$(call in_tree,$(ECO_MAKE) clock-report CLOCK_DB=build/flow/6_final.odb) || status=1; \
@@ -92,6 +93,7 @@ eco-checks: eco-final eco-tree
 	  SCAN_REPORT=$(CURDIR)/$(BUILD)/reports/scan_chains.txt) || status=1; \
 	$(call in_tree,$(ECO_MAKE) xsim XSIM_INPUT=build/flow/6_final.odb) || status=1; \
 	$(call in_tree,VT_DB=build/flow/6_final.odb $(OPENROAD) flow/scripts/check_vt.tcl) || status=1; \
-	$(call in_tree,$(ECO_MAKE) check-floorplan PLACED_DB=build/flow/6_final.odb) || status=1; \
+	$(call in_tree,PLACED_DB=build/flow/6_final.odb FLOORPLAN_DB=$(CURDIR)/$(BUILD)/2_1_floorplan.odb \
+	  $(ECO_MAKE) check-floorplan) || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco-checks: FAILED" >&2; fi; \
 	exit $$status

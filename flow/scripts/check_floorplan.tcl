@@ -222,6 +222,24 @@ proc next_stage {net} {
   return $next
 }
 
+# The net after a run of buffers that reaches a scan input or an output
+# port. Hold repair puts runs of buffers on the chains of a routed block.
+proc past_buffers {net {depth 0}} {
+  set steps [next_stage $net]
+  if {[llength [lsearch -all -inline -index 0 $steps flop]] || [llength [lsearch -all -inline -index 0 $steps port]]} {
+    return $net
+  }
+  if {$depth < 50} {
+    foreach buffer [lsearch -all -inline -index 0 $steps buffer] {
+      set found [past_buffers [[[lindex $buffer 1] findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return "NULL"
+}
+
 set lengths {}
 set chained 0
 set chains [setting SCAN_CHAINS]
@@ -242,11 +260,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set end [[lindex $ports 0 1] getName]
       break
     } elseif {[llength $buffers] && ![llength $flops]} {
-      set outputs [lmap buffer $buffers {[[lindex $buffer 1] findITerm Y] getNet}]
       set net "NULL"
-      foreach output $outputs {
-        if {[llength [$output getBTerms]] || [llength [lsearch -all -inline -index 0 [next_stage $output] flop]]} {
-          set net $output
+      foreach buffer $buffers {
+        set found [past_buffers [[[lindex $buffer 1] findITerm Y] getNet]]
+        if {$found ne "NULL"} {
+          set net $found
+          break
         }
       }
     } else {
