@@ -206,6 +206,18 @@ compared with it.
      - 0 router, 0 deck
      - 44,753
      - 6,281
+   * - r19
+     - 9e79b06 with the release 1.1 patch
+     - release 1.1: functional ECO on r18's database (40 cells added, 8
+       removed, 262 nets rerouted), SIGNOFF PASS of its own configuration
+       with --record
+     - +41.7
+     - 0
+     - +7.4
+     - 0
+     - 0 router, 0 deck
+     - 44,785
+     - 6,284
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

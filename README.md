@@ -38,33 +38,35 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the release run r18 (commit e892f3f) unless the last
-column says otherwise.
+Each figure names its release. Release 1.0.1's come from its release run
+r18 (commit e892f3f), release 1.1's from the ECO's sign-off in run r19,
+which run r20 repeated from a clean checkout.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +36.2 ps at SS | r18 |
-| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | r18 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | r18 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | r18, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | r18 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | r18, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | r18 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | r18 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | r18 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | r18 |
-| SLVT share | at most 35% of cells | 20.6% | r18, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | r18 |
-| Latency | at most 20 cycles | 18 | r18 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | r18 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | r18, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | r18, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | r18 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | r18 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | r17, r18, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | r18 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | r18, `make views` |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | r18 |
+| Target | Limit | Release 1.0.1 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Clock | 941 ps at SS | setup WNS +36.2 ps at SS | +41.7 ps | r18, r19 |
+| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | r18, r19 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | r18, r19 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | r18, r19, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | r18, r19 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | r18, r19, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | r18, r19 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | r18, r19 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | r18, r19 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | r18, r19 |
+| SLVT share | at most 35% of cells | 20.6% | 20.6% | r18, r19, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | r18, r19 |
+| Latency | at most 20 cycles | 18 | 18 | r18, r19 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | r18, r19 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | r18, r19, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | r18, r19, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | r18, r19 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | r18, r19 |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | see run r20 | r17, r18, r20, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | r18, r19 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | r18, r19, `make views`, `make eco-views` |
+| ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | r19 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | r18, r19 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -121,6 +123,57 @@ or only in part:
   machine. The route stage's incremental global route was seen to store its
   guides in a varying order and is no longer used there; the ECO stage
   keeps one, which gave equal files in every run seen (run r17).
+
+## Release 1.1
+
+Release 1.1 makes error flag 7 of the sweep summary `PEAKS_DROPPED`: it is
+set when the sweep's candidate count is greater than the sorter depth, so
+firmware can tell that a sweep lost peaks without knowing the depth
+(Phlox-SED interface, Releases). Nothing else at the ports changes.
+Firmware that took any non-zero flag byte as an error must now test flags
+0 to 6 only.
+
+The change is a functional ECO on the routed final database of release
+1.0.1, which the frozen sources and scripts still rebuild exactly:
+
+- `eco/peaks_dropped_rtl.patch` and `eco/peaks_dropped_bench.patch` change
+  the RTL, the model and the testbench. `make eco-src` applies them to a
+  copy in `build/eco/src`; `rtl/` and `tb/` stay release 1.0.1's.
+- `make eco-synth` synthesises the patched RTL with the frozen settings.
+- `make eco-layout` runs `flow/scripts/eco_function.tcl`: it traces the
+  changed register's fan-in in the patched netlist back to registers
+  (`eco/peaks_dropped.tcl` names the register and the count bits that the
+  cone must read, and the script stops if either is missing), copies those
+  cells into the release database, joins them by register name, removes the
+  old cells that then drive nothing, legalizes the new cells with every
+  other cell locked, and routes the new and changed nets and the wires near
+  them again. It repairs timing only where something is violated, and
+  nothing was.
+- `make eco-final` and `make eco-views` run the frozen finish stage and the
+  views recipe on the ECO's database, and `make eco-checks` the own checks.
+- `signoff/phlox_sed_eco1.toml` is the ECO's sign-off configuration. It
+  includes the same limits, names the patched netlist and the ECO's layout,
+  holds ports, pins, pin order, outline, placement and clock tree to the
+  release 1.0.1 database with the eight removed cells excepted, and bounds
+  the cells added and removed and the nets rerouted by the plan's figures.
+
+The ECO added 40 cells, removed 8 and routed 262 nets again, and `signoff
+run signoff/phlox_sed_eco1.toml` gave SIGNOFF PASS with the layout netlist
+proved equivalent to the patched netlist and the patched RTL (run r19).
+The release 1.1 ECO plan and the design review's rows E1 to E11 give the
+plan, its review and the tests. Release 1.1's views are in `eco/views/`
+(Liberty, SDC and port timing); its LEF and pin order are release 1.0.1's
+in `views/`, and its sign-off checks that the ECO's build gives them again.
+
+To rebuild either release from a clean checkout:
+
+```
+make signoff                      # release 1.0.1, then the ECO of release 1.1, each signed off
+make final views                  # release 1.0.1 only: build/flow and build/views
+make eco-final eco-views          # release 1.1: build/eco/flow and build/eco/views
+signoff run signoff/phlox_sed.toml --release       # release 1.0.1
+signoff run signoff/phlox_sed_eco1.toml --release  # release 1.1
+```
 
 ## Layout of the repository
 
