@@ -202,6 +202,13 @@ marker follows the last entry at once. The report stage turns the end marker
 into the sweep summary. A sweep with no peak therefore has the same latency
 as one with peaks.
 
+The report stage loads the candidate count from LM at the end of the sweep
+and copies it into the summary. In release 1.0.1 bit 7 of the summary's
+error flags is zero. Release 1.1 sets it (``PEAKS_DROPPED``) when that count
+register exceeds ``D``, decoded in RP from the same register, so the flag
+adds no register and no cycle. It was added as an ECO on the routed release
+1.0.1 block (Phlox-SED release 1.1 ECO plan).
+
 Latency
 ~~~~~~~
 

@@ -46,11 +46,21 @@ were legalized within 1.2 um of their start (16.2 um in all), between x =
 167.8 and 183.3 um and y = 91.8 and 116.9 um, with every other cell
 locked. Seven cells of the old cone in RP and one inverter of the
 association stage then drove nothing and were removed. Nothing was
-violated, so the repair did nothing. The detailed router started from 686
-violations after its first pass and ended with none (the log of this run
-was overwritten by a later stamp update; the clean build of run r20
-repeats the stage). The stage took 16 minutes, 12 of them in detailed
-routing.
+violated, so the repair did nothing. The stage took 16 minutes, 12 of them
+in detailed routing. Its log here was overwritten by a later update of the
+stage's stamp; the clean build of run r20 repeated the stage with equal
+databases, and its router lines are:
+
+.. code-block:: text
+
+       elapsed time = 00:05:32, memory = 17027.58 (MB).
+   [INFO DRT-0199]   Number of violations = 686.
+       elapsed time = 00:05:37, memory = 17289.45 (MB).
+   [INFO DRT-0199]   Number of violations = 26.
+       elapsed time = 00:00:15, memory = 17275.85 (MB).
+   [INFO DRT-0199]   Number of violations = 20.
+       elapsed time = 00:00:04, memory = 17275.85 (MB).
+   [INFO DRT-0199]   Number of violations = 0.
 
 The worst new path at SS (``build/eco/flow/reports/eco1_paths.txt``):
 
@@ -186,10 +196,14 @@ and the pin order are equal to release 1.0.1's.
 Not checked
 -----------
 
-- The ECO was run once on this build. Run r20 repeats it from a clean
-  checkout and compares the two.
-- 235 of the 294 DRC windows (the run's draw covered 59), and the rules
-  that stock blocks break (16,279 markers in 17 rules).
+- 187 of the 294 DRC windows. The sign-off's draw and two more on the
+  same GDS (``--only drc --seed 2`` and ``--seed 3``, each with its own
+  ``--out``) covered 107 windows with no violation, five of the six over
+  the new cells among them; the sixth (x 166.6 to 177.7 um, y 98.2 to
+  109.2 um) was not checked. The rules that stock blocks break were not
+  judged (16,279 markers in 17 rules in the default draw, 15,958 in 17 with
+  seed 2, 16,279 in 18 with seed 3). The windows were told apart by the
+  clip of each window's GDS (a scratch script, not part of the project).
 - The notes of the sign-off command listed in the README for release 1.0.1
   apply here too: equivalence with ``scan_en`` at 0 only, no LVS deck,
   typical-only SRAM views, static drop with ideal supplies.

@@ -165,6 +165,23 @@ plan, its review and the tests. Release 1.1's views are in `eco/views/`
 (Liberty, SDC and port timing); its LEF and pin order are release 1.0.1's
 in `views/`, and its sign-off checks that the ECO's build gives them again.
 
+Release 1.1's sign-off judged the same groups as release 1.0.1's, and the
+frozen table and the ECO's goals besides. The limits of release 1.0.1's
+checks, listed above, hold for it as well. Beyond them:
+
+- DRC: the default draw and two more (`--seed 2` and `--seed 3`) on the
+  ECO's GDS covered 107 of the 294 windows with no violation, and five of
+  the six windows over the new cells; the sixth (x 166.6 to 177.7 um, y
+  98.2 to 109.2 um) was not checked by the deck.
+- The new decode got no mutant in the command's draw. The new runs were
+  seen to fail on release 1.0.1's RTL and on eight faulty versions of the
+  model.
+- The decode was not run at a sorter depth other than 48.
+- After a reset that abandons a sweep, `rpt_tdata` shows an unsent word of
+  that sweep while `rpt_tvalid` is low, in both releases. The interface now
+  says so (design review E11); `dropped_reset` prints the word but does not
+  check it.
+
 To rebuild either release from a clean checkout:
 
 ```
@@ -266,7 +283,8 @@ make ci
 ```
 
 It runs `signoff lock`, `signoff run --only
-lock,design,bench,coverage,mutants`,
+lock,design,bench,coverage,mutants` on release 1.0.1 and, after `make
+eco-src`, on release 1.1's patched design (`signoff/phlox_sed_eco1.toml`),
 the flow through detailed placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
@@ -276,9 +294,9 @@ shift simulation (`make scan-sim`) and the four-state reset simulation
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit e892f3f with an empty HOME and no other environment than
-`PATH` and `FLOW_HOME`, it took 12 minutes at three threads (7 passed, 0 failed), with the
-two builds of run r18 running beside it.
+clone of commit e207bb9 with an empty HOME and no other environment than
+`PATH` and `FLOW_HOME`, it took 17 minutes at three threads (9 passed, 0
+failed), with the clean build of run r20 running beside it.
 
 ## Open items
 
