@@ -294,8 +294,8 @@ shift simulation (`make scan-sim`) and the four-state reset simulation
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit e207bb9 with an empty HOME and no other environment than
-`PATH` and `FLOW_HOME`, it took 17 minutes at three threads (9 passed, 0
+clone of commit d10c315 with an empty HOME and no other environment than
+`PATH` and `FLOW_HOME`, it took 18 minutes at three threads (9 passed, 0
 failed), with the clean build of run r20 running beside it.
 
 ## Open items
