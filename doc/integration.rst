@@ -4,7 +4,8 @@ Phlox-SED integration notes
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from run
-r18, the release run of release 1.0.1, unless another run is named. Run
+r18, the release run of release 1.0.1, unless another run is named;
+release 1.1's differences are in the last section. Run
 r18 built the block twice from fresh clones of the release commit and
 signed off one of the two builds, which are equal.
 

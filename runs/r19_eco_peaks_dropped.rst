@@ -193,6 +193,8 @@ and the pin order are equal to release 1.0.1's.
 
 .. image:: r19_units.png
 
+.. image:: r19_routed.png
+
 Not checked
 -----------
 

@@ -218,6 +218,17 @@ compared with it.
      - 0 router, 0 deck
      - 44,785
      - 6,284
+   * - r20
+     - 9e79b06 with the release 1.1 patch
+     - release 1.1: both releases from a clean checkout, SIGNOFF PASS for
+       each, equal to r19's build; release run of release 1.1
+     - +41.7
+     - 0
+     - +7.4
+     - 0
+     - 0 router, 0 deck
+     - 44,785
+     - 6,284
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

@@ -125,9 +125,19 @@ done
 # The ECO's databases, netlists, layout and views, when either build holds
 # them.
 if [ -d "$a/eco" ] || [ -d "$b/eco" ]; then
-  for file in 1_synth.odb 1_synth.v 5_3_eco.odb 6_final.odb 6_final.v 6_final.def; do
+  for file in 1_synth.odb 5_3_eco.odb 6_final.odb 6_final.v 6_final.def; do
     compare "eco/$file" "$a/eco/flow/$file" "$b/eco/flow/$file"
   done
+
+  # The patched sources lie in the build folder, so the netlist's source
+  # attributes give the path to it, which differs between checkouts.
+  for side in a b; do
+    folder=$a
+    [ "$side" = b ] && folder=$b
+    rm -f "$scratch/${side}_synth.v"
+    [ -f "$folder/eco/flow/1_synth.v" ] && grep -v '(\* src = ' "$folder/eco/flow/1_synth.v" > "$scratch/${side}_synth.v"
+  done
+  compare "eco/1_synth.v (source paths out)" "$scratch/a_synth.v" "$scratch/b_synth.v"
   for file in 6_final.spef 6_final.gds; do
     rm -f "$scratch/a_$file" "$scratch/b_$file"
     undated "$a/eco/flow/$file" "$scratch/a_$file"

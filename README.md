@@ -9,26 +9,32 @@ images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
 macros, for 1.0625 GHz (941 ps) at SS.
 
-![Final block](runs/r18_units.png)
+![Final block](runs/r19_units.png)
 
-The picture shows the final database of run r18: the seven SRAM macros in
+The picture shows release 1.1's final database (run r19): the seven SRAM macros in
 a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: release 1.0.1, signed off at commit e892f3f.** Run r18 cloned
-that commit twice and ran `make signoff` in both clones side by side, each
-from an empty build folder at eight threads. The two builds are equal at
-every stage (`tests/compare_builds.sh`: every database file, the GDS and
-SPEF with their dates taken out, a DEF of the final database, every view
-and report). Both ended in SIGNOFF PASS with every one of the project's own
-checks passing, and `signoff run signoff/phlox_sed.toml --release` then
-passed on the first build, with `signoff/pending` and `tb/pending` empty.
-Release 1.0.1 has release 1.0's RTL, outline and targets. It changes how
+**Status: release 1.1, signed off at commit aa2f0d1 (run r20); release
+1.0.1 stays signed off at commit e892f3f (run r18).** Release 1.1 adds the
+sweep summary's `PEAKS_DROPPED` flag as a functional ECO on release
+1.0.1's routed database (section Release 1.1). Run r20 cloned the release
+commit and ran `make signoff` from an empty build folder at eight threads:
+it rebuilt release 1.0.1's database with the hash of runs r17 and r18, ran
+the ECO on it, and gave SIGNOFF PASS for `signoff/phlox_sed.toml` and for
+the ECO's `signoff/phlox_sed_eco1.toml`, with all of the project's own
+checks passing on both databases. Every database, GDS, SPEF and view of
+that build equals the working build of run r19. `signoff run
+signoff/phlox_sed_eco1.toml --release` then passed, with `signoff/pending`
+and `tb/pending` empty. Commits after aa2f0d1 change only documents and
+run records, and the build comparison script's handling of the patched
+netlist's source paths.
+
+Release 1.0.1 has release 1.0's RTL, outline and targets. It changed how
 the block is built, so that a build of the release commit repeats exactly
-(run r17), and the hand-off timing models, which are now never optimistic
-against the block at the SDC's loads. Commits after e892f3f change only
-documents, run records and the filter of `tests/compare_builds.sh`.
+(run r17), and the hand-off timing models, which are never optimistic
+against the block at the SDC's loads.
 
 The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
 5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
@@ -62,7 +68,7 @@ which run r20 repeated from a clean checkout.
 | Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | r18, r19, `make xsim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | r18, r19 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | r18, r19 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | see run r20 | r17, r18, r20, `tests/compare_builds.sh` |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | r17, r18, r20, `tests/compare_builds.sh` |
 | Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | r18, r19 |
 | Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | r18, r19, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | r19 |
