@@ -339,3 +339,12 @@ known and left as they are:
   M8 mesh, because pdngen cannot join the parallel M2 rails and M8 (run r01).
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
+- Release 1.1's ECO routes the four clock nets with a non-default rule
+  again, as the flow's ECO stage does, so the clock arrivals and the port
+  timing of release 1.1 differ from release 1.0.1's by up to 17 ps, and
+  release 1.1 has its own timing views (run r19).
+- The ECO script repeats the frozen ECO stage's corner loading and its
+  search for wires near new cells, since the frozen scripts stay as they
+  are.
+- One DRC window over the new cells of release 1.1 was in none of the three
+  draws (run r19).
