@@ -1,4 +1,4 @@
-.PHONY: cts route eco final clock-report picture views do-cts do-route do-eco do-final
+.PHONY: cts route eco final clock-report port-hold picture views do-cts do-route do-eco do-final
 
 # CLOCK TREE
 # Clock gates with more flops than CLOCK_GATE_FANOUT, or spread wider than
@@ -43,6 +43,29 @@ clock-report:
 	  grep -h "ERROR\|^Error" $(BUILD)/logs/clock_$$corner.log || true; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock-report: FAILED, see $(BUILD)/logs/clock_*.log" >&2; fi; \
+	exit $$status
+
+# PORT HOLD
+# The worst hold slack of the functional port paths at SS and FF, against
+# the specification's figures (ps) for the speed grade. Each figure must
+# also cover half the corner's skew plus 6 ps.
+PORT_DB ?= $(BUILD)/6_final.odb
+PORT_SPEF ?= $(BUILD)/6_final.spef
+PORT_HOLD_SS ?= 38
+PORT_HOLD_FF ?= 32
+export PORT_DB PORT_SPEF
+
+port-hold:
+	@mkdir -p $(BUILD)/logs; status=0; \
+	for corner in SS FF; do \
+	  rm -f $(BUILD)/reports/port_hold_$$corner.txt; \
+	  spec=$(PORT_HOLD_SS); [ $$corner = FF ] && spec=$(PORT_HOLD_FF); \
+	  PORT_CORNER=$$corner PORT_HOLD_SPEC=$$spec $(OPENROAD) $(SCRIPTS)/port_hold.tcl \
+	    > $(BUILD)/logs/port_hold_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(BUILD)/reports/port_hold_$$corner.txt ]; then cat $(BUILD)/reports/port_hold_$$corner.txt; fi; \
+	  grep -h "ERROR\|^Error" $(BUILD)/logs/port_hold_$$corner.log || true; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "port-hold: FAILED, see $(BUILD)/logs/port_hold_*.log" >&2; fi; \
 	exit $$status
 
 # ROUTING
