@@ -4,12 +4,14 @@ export FLOW_HOME NUM_CORES
 export TMPDIR = /tmp
 PYTHON_EXE ?= python3
 
-include flow/config.mk
+# The settings file. A speed grade names its own (flow/grade.mk).
+CONFIG ?= flow/config.mk
+include $(CONFIG)
 
 BUILD := build/flow
 STAGE := flow/scripts/run_stage.sh
 OPENROAD := openroad -no_init -exit
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
   WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(DESIGN_NICKNAME)/base
@@ -133,3 +135,6 @@ include tests/checks.mk
 
 # RELEASE 1.1
 include flow/eco.mk
+
+# RELEASE 1.2: THE 1.125 GHZ SPEED GRADE
+include flow/grade.mk

@@ -123,6 +123,7 @@ picture:
 # port_timing.py sets the models against the block and fails on any
 # optimistic figure.
 VIEWS_WORK := $(BUILD)/views
+MODE_SDC_DIR ?= $(patsubst %/,%,$(dir $(SDC_FILE)))
 view_session = $(2) $(OPENROAD) $(3) > $(BUILD)/logs/views_$(1).log 2>&1 || \
   { tail -n 20 $(BUILD)/logs/views_$(1).log; echo "views: $(1) FAILED" >&2; exit 1; }
 
@@ -139,8 +140,8 @@ views: final
 	@for mode in func shift; do \
 	  for corner in SS TT FF; do \
 	    $(call view_session,$${mode}_$$corner,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	      VIEW_SDC=flow/constraints/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
-	    $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py flow/constraints/phlox_sed_$$mode.sdc $$corner \
+	      VIEW_SDC=$(MODE_SDC_DIR)/phlox_sed_$$mode.sdc,$(SCRIPTS)/mode_timing.tcl); \
+	    $(PYTHON_EXE) $(SCRIPTS)/mode_sdc.py $(MODE_SDC_DIR)/phlox_sed_$$mode.sdc $$corner \
 	      $(VIEWS_WORK)/timing_$${mode}_$${corner}_constraints.txt build/views/phlox_sed_$${mode}_$$corner.sdc || exit 1; \
 	    $(call view_session,$${mode}_$${corner}_readback,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	      VIEW_SDC=build/views/phlox_sed_$${mode}_$$corner.sdc,$(SCRIPTS)/mode_timing.tcl); \

@@ -89,6 +89,7 @@ eco-picture: eco-final eco-tree
 eco-checks: eco-final eco-tree
 	@status=0; \
 	$(call in_tree,$(ECO_MAKE) clock-report CLOCK_DB=build/flow/6_final.odb) || status=1; \
+	$(call in_tree,$(ECO_MAKE) port-hold PORT_DB=build/flow/6_final.odb PORT_SPEF=build/flow/6_final.spef) || status=1; \
 	$(call in_tree,$(ECO_MAKE) scan-sim SCAN_INPUT=build/flow/6_final.odb \
 	  SCAN_REPORT=$(CURDIR)/$(BUILD)/reports/scan_chains.txt) || status=1; \
 	$(call in_tree,$(ECO_MAKE) xsim XSIM_INPUT=build/flow/6_final.odb) || status=1; \

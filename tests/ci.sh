@@ -51,6 +51,13 @@ step floorplan make check-floorplan
 step scan make scan-sim
 step reset make xsim
 
+# RELEASE 1.2 CONSTRAINTS
+# The 1.125 GHz grade through global placement, and its constraints and
+# taps on that database. Its bench is release 1.1's, run above.
+step grade-place make grade-place NUM_CORES="$CORES"
+step grade-early signoff run signoff/phlox_sed_1125.toml --early build/g1125/flow/3_2_place_gp.odb -j "$CORES" \
+  --out build/signoff/ci_grade_early
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

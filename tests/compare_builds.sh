@@ -3,7 +3,8 @@
 # database, the synthesized and final netlists, the SPEF, the GDS, a DEF
 # written from each final database, every file that make views wrote, the
 # flow's reports and the stage logs (with run times taken out), and the
-# ECO's databases, layout and views where a build holds them. Prints one
+# ECO's and the 1.125 GHz grade's databases, layout and views where a build
+# holds them. Prints one
 # line per item and fails on any difference or any file that is missing on
 # either side.
 #
@@ -158,6 +159,46 @@ if [ -d "$a/eco" ] || [ -d "$b/eco" ]; then
   done
 else
   echo "no ECO build in either folder, release 1.1 not compared"
+fi
+
+# RELEASE 1.2
+# The 1.125 GHz grade's stage databases, netlists, layout and views, when
+# either build holds them.
+if [ -d "$a/g1125" ] || [ -d "$b/g1125" ]; then
+  for stage in 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 3_2_place_gp 3_3_resized 3_4_detail \
+               3_5_scan 4_1_cts 4_2_cts_repaired 5_1_grt 5_2_route 5_3_eco 6_final; do
+    compare "g1125/$stage.odb" "$a/g1125/flow/$stage.odb" "$b/g1125/flow/$stage.odb"
+  done
+  for file in 5_1_grt.guide 6_final.v; do
+    compare "g1125/$file" "$a/g1125/flow/$file" "$b/g1125/flow/$file"
+  done
+  for side in a b; do
+    folder=$a
+    [ "$side" = b ] && folder=$b
+    rm -f "$scratch/${side}_synth.v"
+    [ -f "$folder/g1125/flow/1_synth.v" ] && grep -v '(\* src = ' "$folder/g1125/flow/1_synth.v" > "$scratch/${side}_synth.v"
+  done
+  compare "g1125/1_synth.v (source paths out)" "$scratch/a_synth.v" "$scratch/b_synth.v"
+  for file in 6_final.spef 6_final.gds; do
+    rm -f "$scratch/a_$file" "$scratch/b_$file"
+    undated "$a/g1125/flow/$file" "$scratch/a_$file"
+    undated "$b/g1125/flow/$file" "$scratch/b_$file"
+    compare "g1125/$file (dates out)" "$scratch/a_$file" "$scratch/b_$file"
+  done
+  for file in $( (cd "$a/g1125/views" 2>/dev/null && find . -type f; cd "$b/g1125/views" 2>/dev/null && find . -type f) | sort -u); do
+    case "$file" in
+      *.gds|*.spef)
+        name=$(basename "$file")
+        rm -f "$scratch/a_$name" "$scratch/b_$name"
+        undated "$a/g1125/views/$file" "$scratch/a_$name"
+        undated "$b/g1125/views/$file" "$scratch/b_$name"
+        compare "g1125/views/${file#./} (dates out)" "$scratch/a_$name" "$scratch/b_$name" ;;
+      *)
+        compare "g1125/views/${file#./}" "$a/g1125/views/$file" "$b/g1125/views/$file" ;;
+    esac
+  done
+else
+  echo "no 1.125 GHz grade build in either folder, release 1.2 not compared"
 fi
 
 echo "$equal equal, $differ differ or missing"

@@ -1,0 +1,1 @@
+../phlox_sed_shift.sdc
