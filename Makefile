@@ -73,12 +73,21 @@ place: floorplan
 do-place:
 	$(OPENROAD) $(SCRIPTS)/place.tcl
 
+# A settings file may name a script that runs after place_detail.tcl in the
+# same stage (DETAIL_EXTRA_SCRIPT), with its own inputs and settings. The
+# releases name none, so their stage key is as before.
+DETAIL_EXTRA_SCRIPT ?=
+DETAIL_EXTRA_FILES ?=
+DETAIL_EXTRA_SETTINGS ?=
+
 place-detail: place
 	@$(STAGE) place-detail "$(BUILD)/stamps/place $(COMMON) $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/scan_stitch.tcl \
-	  $(SCRIPTS)/timing_report.tcl $(SDC_FILE)" "$(DETAIL_SETTINGS)" $(MAKE) --no-print-directory do-place-detail
+	  $(SCRIPTS)/timing_report.tcl $(SDC_FILE) $(DETAIL_EXTRA_SCRIPT) $(DETAIL_EXTRA_FILES)" \
+	  "$(DETAIL_SETTINGS) $(DETAIL_EXTRA_SETTINGS)" $(MAKE) --no-print-directory do-place-detail
 
 do-place-detail:
 	$(OPENROAD) $(SCRIPTS)/place_detail.tcl
+	$(if $(DETAIL_EXTRA_SCRIPT),$(OPENROAD) $(DETAIL_EXTRA_SCRIPT))
 
 # RUN RECORD
 # Figures, global-route congestion and a picture of the placed block.

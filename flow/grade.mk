@@ -4,8 +4,8 @@
 # RELEASE 1.2: THE 1.125 GHZ SPEED GRADE
 # The grade's stages are the release stages, run with the grade's settings
 # file in a folder of their own: build/g1125/tree holds links to this
-# checkout's Makefile, flow, tests and eco, its rtl/ is the patched RTL of
-# release 1.1 (make eco-src), and its build/flow is build/g1125/flow. The
+# checkout's Makefile, flow, tests, eco, tb and views, its rtl/ is the
+# patched RTL of release 1.1 (make eco-src), and its build/flow is build/g1125/flow. The
 # release builds in build/flow and build/eco are not touched.
 GRADE := 1125
 GRADE_CONFIG := flow/grade_$(GRADE).mk
@@ -14,12 +14,13 @@ GRADE_TREE := $(GRADE_BUILD)/tree
 GRADE_MAKE := $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES) CONFIG=$(GRADE_CONFIG)
 in_grade_tree = (cd $(GRADE_TREE) && $(1))
 
+# The links are replaced in place, so that a grade target started beside a
+# running one does not pull the folder from under it.
 grade-tree: eco-src
-	@rm -rf $(GRADE_TREE)
 	@mkdir -p $(GRADE_TREE)/build $(GRADE_BUILD)/flow
-	@for item in Makefile flow tests eco tb; do ln -s $(CURDIR)/$$item $(GRADE_TREE)/$$item; done
-	@ln -s $(CURDIR)/$(ECO_SRC)/rtl $(GRADE_TREE)/rtl
-	@ln -s $(CURDIR)/$(GRADE_BUILD)/flow $(GRADE_TREE)/build/flow
+	@for item in Makefile flow tests eco tb views; do ln -sfn $(CURDIR)/$$item $(GRADE_TREE)/$$item; done
+	@ln -sfn $(CURDIR)/$(ECO_SRC)/rtl $(GRADE_TREE)/rtl
+	@ln -sfn $(CURDIR)/$(GRADE_BUILD)/flow $(GRADE_TREE)/build/flow
 
 # STAGES
 # Each stage keeps its stamp in build/g1125/flow/stamps, so a stage runs again

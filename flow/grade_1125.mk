@@ -9,3 +9,12 @@ include flow/config.mk
 # CONSTRAINTS
 # Synthesis reads its clock period from this file too.
 export SDC_FILE = flow/constraints/grade_1125/phlox_sed_func.sdc
+
+# SCAN PINS
+# The chains are stitched by location as in the releases, and then every
+# scan pin goes back to its release 1.0.1 position, so that the grade keeps
+# that release's pins and pin order.
+export SCAN_PIN_FILE = views/phlox_sed.pins
+DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
+DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
+DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
