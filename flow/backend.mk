@@ -20,12 +20,19 @@ CTS_SETTINGS := SLEW_MARGIN CLOCK_GATE_FANOUT CLOCK_GATE_SPAN CLOCK_GATE_CELL CL
   CTS_CLUSTER_DIAMETER HOLD_MARGIN PORT_HOLD_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
+# As for place-detail, a settings file may name a script that runs after
+# cts.tcl in the same stage. The releases name none.
+CTS_EXTRA_SCRIPT ?=
+CTS_EXTRA_FILES ?=
+CTS_EXTRA_SETTINGS ?=
+
 cts: place-detail
-	@$(STAGE) cts "$(BUILD)/stamps/place-detail $(COMMON) $(SCRIPTS)/cts.tcl $(SDC_FILE)" "$(CTS_SETTINGS)" \
-	  $(OPENROAD) $(SCRIPTS)/cts.tcl
+	@$(STAGE) cts "$(BUILD)/stamps/place-detail $(COMMON) $(SCRIPTS)/cts.tcl $(SDC_FILE) $(CTS_EXTRA_SCRIPT) \
+	  $(CTS_EXTRA_FILES)" "$(CTS_SETTINGS) $(CTS_EXTRA_SETTINGS)" $(MAKE) --no-print-directory do-cts
 
 do-cts:
 	$(OPENROAD) $(SCRIPTS)/cts.tcl
+	$(if $(CTS_EXTRA_SCRIPT),$(OPENROAD) $(CTS_EXTRA_SCRIPT))
 
 # CLOCK REPORT
 # One session a corner. Both corners are printed before the target fails.

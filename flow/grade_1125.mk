@@ -18,3 +18,11 @@ export SCAN_PIN_FILE = views/phlox_sed.pins
 DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
 DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
 DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
+
+# CLOCK BUFFERS ON THE RAILS
+# Tree buffers are moved along their rows to within this distance (um) of a
+# rail stack once the tree is built. In run r21 two of them stood together
+# 9.5 um from the only stack of the u_mask channel, and VDD dropped 3.14%.
+export CLOCK_BUFFER_RAIL_REACH = 6
+CTS_EXTRA_SCRIPT = flow/scripts/clock_buffer_rails.tcl
+CTS_EXTRA_SETTINGS = CLOCK_BUFFER_RAIL_REACH
