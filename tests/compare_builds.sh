@@ -164,7 +164,11 @@ fi
 # RELEASE 1.2
 # The 1.125 GHz grade's stage databases, netlists, layout and views, when
 # either build holds them.
-if [ -d "$a/g1125" ] || [ -d "$b/g1125" ]; then
+# A build of a commit before the grade holds none, and then only the
+# releases are compared.
+if [ -d "$a/g1125" ] && [ ! -d "$b/g1125" ] || [ ! -d "$a/g1125" ] && [ -d "$b/g1125" ]; then
+  echo "only one build holds the 1.125 GHz grade, release 1.2 not compared"
+elif [ -d "$a/g1125" ]; then
   for stage in 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 3_2_place_gp 3_3_resized 3_4_detail \
                3_5_scan 4_1_cts 4_2_cts_repaired 5_1_grt 5_2_route 5_3_eco 6_final; do
     compare "g1125/$stage.odb" "$a/g1125/flow/$stage.odb" "$b/g1125/flow/$stage.odb"

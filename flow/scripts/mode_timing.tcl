@@ -57,7 +57,10 @@ read_spef $build/6_final.spef
 
 # MEAN ARRIVAL AND PORT SLACKS
 source /opt/signoff/sdc.tcl
-set report_file $work/timing_${mode}_${corner}_[file tail [file dirname $sdc]].txt
+# The hand-off SDC read back from build/views gives the views report, any
+# other SDC the block's own.
+set source [expr {[file tail [file dirname $sdc]] eq "views" ? "views" : "constraints"}]
+set report_file $work/timing_${mode}_${corner}_$source.txt
 set out [open $report_file w]
 foreach clock [all_clocks] {
   puts $out [format "mean %s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
