@@ -9,7 +9,11 @@ added the cases S1 to S3. Release 1.0's hand-off added H1 and H2: a build
 of the release from a fresh clone, and its timing models set against the
 block. The ECO plan of release 1.1 was reviewed the same way, from the
 interface change and the plan alone, which added E1 to E10. Its reset
-cases added E11. The test column names the testbench run (the
+cases added E11. The plan and limits of the 1.125 GHz grade were reviewed by
+reading them against the budgets, which gave G1 to G4. The grade's
+specification section and closure plan were then read against the
+requirements, the budgets and the first run at 888 ps (run r21) by a reader
+who had no part in them, which gave G5 to G21. The test column names the testbench run (the
 ``+test=`` argument) or the flow run that covers each case. Their results
 are in the runs table and in the README.
 
@@ -301,4 +305,178 @@ are in the runs table and in the README.
        design is not changed.
      - ``dropped_reset`` prints the word on ``rpt_tdata`` after each of its
        143 resets. The print is not checked against the new rule.
-
+   * - G1
+     - The report port's budgets at 888 ps were first scaled whole from
+       470 and 500 ps to 444 and 472 ps. About 140 ps in and 120 ps out of
+       those budgets is the far bridge's wire, which does not scale, so the
+       views would have left the bridge 8 and 7 ps short.
+     - moderate
+     - Only the FFT engine's share scales: 452 ps on ``rpt_tready`` and
+       479 ps on the report outputs (specification, Port budgets at 888 ps).
+     - The grade's SDC and sign-off budgets (``signoff/phlox_sed_1125.toml``
+       ``sdc`` and ``constrained`` groups, runs r22 and r23); the worst
+       ``rpt_tready`` path in the run record of r22
+   * - G2
+     - Useful skew raises the port hold margins, which the specification
+       sets to half the block's skew plus 6 ps. At the 80 ps cap the rule
+       gives 46 ps, which release 1.0.1's ``scan_out`` (+40.4 ps at FF) would
+       not meet.
+     - moderate
+     - The grade's specification derives its own margins from its own skew,
+       and ``make port-hold`` holds them at SS and FF. It also fails if the
+       specification's figure is below half the measured skew plus 6 ps.
+     - ``make grade-checks`` (``port-hold``), runs r22 and r23
+   * - G3
+     - The outline goal bounded the die area only: a die of 212.00 x
+       134.68 um is within it but does not fit the slot.
+     - moderate
+     - Goals on die width (206.55 um) and height (138.24 um), each within
+       0.01 um, in the grade's limits.
+     - ``goals`` group of the grade's sign-off, runs r22 and r23
+   * - G4
+     - The SRAM power for the IR analysis stayed at the 941 ps figures,
+       about 1 mW short in all, while the VSS drop was expected near 2.9%.
+     - minor
+     - 2.65 and 1.59 mW, scaled with the clock, in the grade's limits.
+     - ``ir`` group of the grade's sign-off, runs r22 and r23
+   * - G5
+     - The scan pins move under the chain ends after placement, so the
+       grade's own placement moved 15 of the 16 scan pins (up to 8.4 um in
+       run r21), and its LEF and pin order would differ from release
+       1.0.1's, which the grade's sign-off holds it to.
+     - serious
+     - ``flow/scripts/scan_pins_fixed.tcl`` runs in the grade's
+       place-detail stage: it puts every scan pin back at its position in
+       ``views/phlox_sed.pins`` and its port buffer beside it.
+     - ``rebuilt`` items for the LEF and the pin order in the grade's
+       sign-off, runs r22 and r23
+   * - G6
+     - The grade's port hold figures were unwritten while its checks used
+       the 941 ps grade's 38 and 32 ps, and a reading of run r21's tree
+       log suggested about 71 ps of skew at SS.
+     - serious
+     - The clock report on run r21's final database measured 59.9 ps at SS
+       and 47.5 ps at FF. The specification gives the grade's figures from
+       the grade's own final tree, and ``make port-hold`` fails if a figure
+       lies below half the measured skew plus 6 ps.
+     - ``make grade-checks`` (``clock-report``, ``port-hold``), runs r22
+       and r23
+   * - G7
+     - The plan gave the stall registers' 51 ps clock offset as skew to be
+       won back, but about half of it is the 5% derate. The sign-off's
+       limit on the port registers' spread about the mean (44.4 ps at
+       888 ps) was not in the plan.
+     - serious
+     - The plan splits the offset into 24 ps of skew and 27 ps of derate
+       and names the port-skew limit.
+     - The sign-off's port-skew items in the ``clocks`` group, runs r22
+       and r23
+   * - G8
+     - The plan's power-grid fix narrowed M7 straps that do not exist; M3
+       to M7 carry no power, and the M9 straps carry the power pins that
+       the grade keeps.
+     - serious
+     - The plan cuts the cell power in the worst channel first, then adds
+       rail stacks there below M9. Neither was needed.
+     - ``ir`` group and the LEF's ``rebuilt`` item of the grade's sign-off,
+       runs r22 and r23
+   * - G9
+     - The useful-skew fix was sized on release 1.1's tree and did not say
+       what it costs the paths that the stall registers launch.
+     - serious
+     - The plan sizes it on the grade's own skew and the true skew only.
+       The grade closed without useful skew, so it was not used.
+     - ``make clock-report`` in ``make grade-checks``, runs r22 and r23
+   * - G10
+     - The port hold repair puts its buffers on the port net, ahead of the
+       input buffer, so they delay every load of the port, the stall cone
+       among them (39 ps on ``ref_tvalid``, 65 ps on ``rpt_tready`` in run
+       r21).
+     - moderate
+     - Not changed. The plan names the fix (buffering the branches to the
+       port registers only), which the grade did not need.
+     - Worst setup path of runs r21 and r22 (``rpt_tready`` through two
+       hold buffers); listed in the README's open items
+   * - G11
+     - The plan said that the ``rpt_tready`` paths end in the report port's
+       own registers. They also reach the stall registers through the
+       join, which was release 1.0.1's worst path.
+     - moderate
+     - The plan's class text is corrected.
+     - Final timing report of run r22, where ``rpt_tready`` into
+       ``u_rpt_out`` is the worst setup path
+   * - G12
+     - The plan did not say where each fix lives, so a fix put into a
+       shared setting or script would have moved the release stages.
+     - moderate
+     - Every grade setting is in ``flow/grade_1125.mk`` and every new
+       method in a script of its own, added to a stage through a setting
+       that is empty for the releases.
+     - ``make eco-final`` up to date after each grade change; the release
+       databases of the clean build of run r23 against runs r18 and r20
+   * - G13
+     - The margin rule takes half the skew, but the registers' spread about
+       the mean is one-sided (11 ps early, 26 ps late at SS in release 1.1),
+       so a late tail could exceed half the skew.
+     - moderate
+     - Not changed. The rule stands for the neighbour's registers, which
+       the SoC balances to the mean; the sign-off separately holds the
+       port registers within 44.4 ps of the mean.
+     - None beyond ``make port-hold`` and the sign-off's port-skew items;
+       listed in the README's open items
+   * - G14
+     - The plan's class table named no database, and its worst figure
+       matched none of the stage figures.
+     - moderate
+     - The plan names the database and explains the difference (one
+       corner loaded against two).
+     - None needed
+   * - G15
+     - The plan listed FF hold paths among the worst setup paths at global
+       route.
+     - minor
+     - Setup and hold are listed apart.
+     - None needed
+   * - G16
+     - The plan's synthesis row was labelled release 1.0.1 but held release
+       1.1's patched netlist, and the synthesis unit table's total is taken
+       from Yosys's rounded hierarchy total (1.45E+04 um2).
+     - minor
+     - The label is corrected. ``synth_units.py`` is an input of the
+       frozen synthesis stage and is not changed; the unit rows are exact.
+     - Listed in the README's open items
+   * - G17
+     - Unsupported figures in the plan: +1 ps for the port paths (+6.7 ps
+       from release 1.1), 17 stall registers (16), the 2.9% drop not
+       derived.
+     - minor
+     - Corrected, with the drop scaled with the clock (2.88%).
+     - None needed
+   * - G18
+     - The specification said that whole scaling would promise the bridge
+       time, where it would take time from it, and the 941 ps SDC calls the
+       reset budget half the period.
+     - minor
+     - The specification's wording is corrected; ``rst_n`` follows
+       ``rpt_tready`` in both grades.
+     - None needed
+   * - G19
+     - The plan took ABC's area script for a faster mapping.
+     - minor
+     - The claim is dropped. The speed script does not read the delay
+       target, so the netlist is the same at 888 and 941 ps.
+     - Synthesis of run r21 (equal netlist)
+   * - G20
+     - The plan's Vt fix is already in the flow's repair, which stops at
+       zero slack.
+     - minor
+     - The plan names a setup margin on the grade's repair instead. It was
+       not needed.
+     - ``check_vt.tcl`` in ``make grade-checks``
+   * - G21
+     - Run r21 had no record, and the grade's views named by the sign-off
+       configuration were not yet committed.
+     - minor
+     - Run records r21 to r23, and the grade's views in
+       ``grade_1125/views/``.
+     - ``rebuilt`` group of the grade's sign-off, runs r22 and r23

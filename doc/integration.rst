@@ -5,7 +5,8 @@ Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from run
 r18, the release run of release 1.0.1, unless another run is named;
-release 1.1's differences are in the last section. Run
+release 1.1's differences and the 1.125 GHz grade's (release 1.2) are in
+the last two sections. Run
 r18 built the block twice from fresh clones of the release commit and
 signed off one of the two builds, which are equal.
 
@@ -406,3 +407,55 @@ Liberty models, the six SDC files and the port timing table, written by
 and FF (204.5, 155.3 and 128.9 ps in release 1.0.1), and the hand-off SDC
 files differ from release 1.0.1's only in the budgets that count from it. In release 1.1's port timing table every model figure also lies on
 the safe side of the block's (run r19).
+
+Release 1.2: the 1.125 GHz grade
+--------------------------------
+
+Release 1.2 is release 1.1's function laid out again for 1.125 GHz
+(888 ps), as a second speed grade, ``phlox_sed_1125`` (Phlox-SED
+specification, section Speed grade 1.125 GHz). It has release 1.0.1's die,
+pins, pin order and power pins, so it fits the same slot: the grade's LEF
+and pin order, as ``make grade-views`` builds them, are equal to
+``views/phlox_sed.lef`` and ``views/phlox_sed.pins``, and its sign-off
+checks that. The netlist, GDS, SPEF and timing views are the grade's own.
+Its Liberty, SDC and port timing files are in ``grade_1125/views/``, written
+by ``make grade-views`` in the same way as release 1.0.1's.
+
+The port budgets of the grade count from the mean clock arrival as before,
+with 312 ps on the spectrum inputs, 359 ps on the spectrum ``tready``
+outputs, 452 ps on ``rpt_tready``, ``rst_n`` and ``scan_in``, and 479 ps on
+the report outputs and ``scan_out``. The hold margins at the ports are the
+941 ps grade's, 38 ps at SS and 32 ps at FF.
+
+The grade's clock tree is not release 1.1's, so the SoC must balance the
+FFT engine and the fabric bridge to the grade's own arrival when it uses
+the grade (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay, latest sink (limit 350 ps)
+     - 252.0 ps
+     - not reported
+     - 164.3 ps
+   * - Skew over all sinks (limit 80 ps)
+     - 59.9 ps
+     - not reported
+     - 47.6 ps
+   * - Mean arrival at the registers
+     - 220.8 ps
+     - 166.2 ps
+     - 137.2 ps
+
+The mean arrival lies 16.7, 11.4 and 8.8 ps later than release 1.1's at
+SS, TT and FF, and the hand-off SDC files of the grade count from it. The
+port registers lie within 22.7 ps of it (the sign-off's figure, against
+its limit of 44.4 ps, 5% of the period). In
+the grade's port timing table every model figure lies on the safe side of
+the block's (0 of 2,640 optimistic). The ports with the least room at SS
+are ``rpt_tready``, whose data must arrive 171.2 ps before the clock at the
+pin, and the ``ref_tvalid`` and ``ref_tlast`` inputs, 282.6 ps.

@@ -535,3 +535,124 @@ Power
 For the static IR analysis the macros draw 2.5 mW (256x128) and 1.5 mW
 (256x64), 16.5 mW for the seven. The logic's power comes from the sustained
 workload run of the testbench on the final netlist.
+
+Speed grade 1.125 GHz
+---------------------
+
+Release 1.2 adds a second speed grade, ``phlox_sed_1125``, for sockets that
+run the FFT engine and the fabric bridge at 1.125 GHz. It is release 1.1's
+function (the frozen RTL with the ``PEAKS_DROPPED`` change) implemented
+again at 888 ps. Nothing in the RTL, the model or the testbench changes, so
+latency and throughput in cycles are release 1.1's. The grade keeps release
+1.0.1's die, pins, pin order and port sides, so that it drops into the same
+slot, and it has its own constraints, build and hand-off views. Releases
+1.0.1 and 1.1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade
+   * - Clock
+     - ``core_clk`` 888 ps in the functional mode, 10 ns in scan shift
+   * - Uncertainty and derates
+     - 28 ps setup and 8 ps hold, 5% on cells and nets, 10% on the SRAM
+       macros, as for the 941 ps grade
+   * - Insertion delay and skew
+     - at most 350 ps and 80 ps, at SS and at FF
+   * - Outline and pins
+     - die 206.55 x 138.24 um, pin positions and order of release 1.0.1
+   * - Layers, IR drop
+     - M1 to M7 for signals, M8 and M9 for power; static IR drop at most 3%
+       per rail
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT otherwise
+
+Port budgets at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT engine abuts the west edge, so its share of the period scales with
+the clock. At 941 ps it has 330 ps to drive the spectrum inputs and 380 ps
+to sample ``tready``. Scaled by 888/941 these are 311.4 and 358.6 ps, and we
+take 312 and 359 ps, the tighter side for the block.
+
+The fabric bridge is far. Its budgets at 941 ps exceed the FFT engine's by
+140 ps in and 120 ps out, and that difference is the wire across the SoC,
+which is as long at 888 ps. Only the engine-like part scales, so the report
+port gets 312 + 140 = 452 ps on ``rpt_tready`` and 359 + 120 = 479 ps on the
+report outputs. Scaling the whole budget would give 444 and 472 ps, which
+would leave the bridge 8 ps less to drive ``rpt_tready`` and 7 ps less to
+sample the report outputs than its logic and wire need. ``rst_n`` and
+the scan ports follow the report port as in the 941 ps grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input (ps)
+     - Output (ps)
+     - Load (fF)
+   * - ``obs_*``, ``ref_*`` data and handshakes in
+     - func
+     - 312
+     -
+     -
+   * - ``obs_tready``, ``ref_tready``
+     - func
+     -
+     - 359
+     - 4
+   * - ``rpt_tready``
+     - func
+     - 452
+     -
+     -
+   * - ``rpt_*`` out
+     - func
+     -
+     - 479
+     - 10
+   * - ``rst_n``
+     - func
+     - 452
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 452
+     - 479
+     - 4
+   * - every port
+     - shift
+     - 3000
+     - 3000
+     - 4 (10 on ``rpt_*``)
+
+The stage budget shrinks with the period: 888 ps less 28 ps of uncertainty
+and the 5% late derate leave about 820 ps of nominal delay, so a stage
+holds about 730 ps of logic and wire at SS in LVT, 50 ps less than at
+941 ps. A port path loses 53 ps of period but gains the 18 ps cut from the
+input budget, so the paths from ``rpt_tready`` and the spectrum handshakes
+into the stall registers lose 35 ps.
+
+Port hold margin of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of the 941 ps grade holds: every functional port path keeps a hold
+slack of half the block's clock skew plus 6 ps, on top of the 8 ps hold
+uncertainty. The grade may spend skew on timing up to the 80 ps cap, which
+would raise the margin to 46 ps, so the grade derives its own figures from
+its own tree. In run r22 the grade's tree has 59.9 ps of skew at SS and
+47.6 ps at FF, which give 35.9 and 29.8 ps. The grade keeps the 941 ps
+grade's figures, 38 ps at SS and 32 ps at FF, which lie above them, so that
+both grades promise the SoC the same margins. ``make port-hold`` fails if a
+figure lies below half the measured skew plus 6 ps, and the flow's hold
+repair aims at 40 ps on port paths as in the 941 ps grade.
+
+Power for the IR analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' power scales with the clock: 2.65 mW (256x128) and 1.59 mW
+(256x64) at 888 ps, against 2.5 and 1.5 mW at 941 ps. The logic's power
+comes from the sustained workload run on the grade's final netlist.

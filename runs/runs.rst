@@ -229,6 +229,32 @@ compared with it.
      - 0 router, 0 deck
      - 44,785
      - 6,284
+   * - r21
+     - 9e79b06 with the release 1.1 patch
+     - release 1.2: the 1.125 GHz grade at 888 ps with the release flow and
+       settings, to GDS; sign-off on a copy stopped at its IR failure (VDD
+       3.14%), scan pins moved
+     - +25.8
+     - 0
+     - +9.9
+     - 0
+     - 0 router, not run
+     - not kept
+     - not kept
+   * - r22
+     - 9e79b06 with the release 1.1 patch
+     - release 1.2: scan pins at release 1.0.1's positions, tree buffers
+       moved toward the rail vias; SIGNOFF PASS of the grade's
+       configuration with --record, every own check passing
+     - +26.4
+     - 0
+     - +9.5
+     - 0
+     - 0 router, 0 deck
+     - 45,012
+     - 6,300
+
+Timing of r21 and r22 is at 888 ps with the grade's SDC.
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

@@ -7,7 +7,8 @@ averaged observation against the averaged reference and a per-bin mask,
 keeps the largest local peaks above the mask, tags them as harmonics or
 images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
-macros, for 1.0625 GHz (941 ps) at SS.
+macros, for 1.0625 GHz (941 ps) at SS, and in a second speed grade,
+`phlox_sed_1125`, for 1.125 GHz (888 ps) at SS on the same outline and pins.
 
 ![Final block](runs/r19_units.png)
 
@@ -46,33 +47,35 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 Each figure names its release. Release 1.0.1's come from its release run
 r18 (commit e892f3f), release 1.1's from the ECO's sign-off in run r19,
-which run r20 repeated from a clean checkout.
+which run r20 repeated from a clean checkout, and release 1.2's (the
+1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
+452 and 479 ps) from its sign-off in run r22.
 
-| Target | Limit | Release 1.0.1 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Clock | 941 ps at SS | setup WNS +36.2 ps at SS | +41.7 ps | r18, r19 |
-| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | r18, r19 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | r18, r19 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | r18, r19, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | r18, r19 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | r18, r19, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | r18, r19 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | r18, r19 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | r18, r19 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | r18, r19 |
-| SLVT share | at most 35% of cells | 20.6% | 20.6% | r18, r19, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | r18, r19 |
-| Latency | at most 20 cycles | 18 | 18 | r18, r19 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | r18, r19 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | r18, r19, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | r18, r19, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | r18, r19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | r18, r19 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | r17, r18, r20, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | r18, r19 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | r18, r19, `make views`, `make eco-views` |
-| ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | r18, r19 |
+| Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Source |
+|---|---|---|---|---|---|
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +26.4 ps at 888 ps | r18, r19, r22 |
+| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +27.8, +16.8, +9.5 ps | r18, r19, r22 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +86.6 ps at SS, +40.0 ps at FF (38 and 32 ps) | r18, r19, r22 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 252.0 / 59.9 ps at SS, 164.3 / 47.6 ps at FF | r18, r19, r22, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 220.8, 166.2, 137.2 ps | r18, r19, r22 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | r18, r19, r22, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | r18, r19, r22 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.73% VDD, 2.44% VSS | r18, r19, r22 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | r18, r19, r22 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in the default draw | r18, r19, r22 |
+| SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | r18, r19, r22, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | r18, r19, r22 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | r18, r19, r22 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 45,012 placed, 6,300 um2; 42,719 synthesized | r18, r19, r22 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 723 or 724 flops, every chain shifts clean; scan pins at release 1.0.1's positions | r18, r19, r22, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | r18, r19, r22 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r18, r19, r22 |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | see Status | r17, r18, r20, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | r18, r19, r22 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, `make views`, `make eco-views` |
+| ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | r19 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | r18, r19, r22 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -188,14 +191,68 @@ checks, listed above, hold for it as well. Beyond them:
   says so (design review E11); `dropped_reset` prints the word but does not
   check it.
 
-To rebuild either release from a clean checkout:
+## Release 1.2: the 1.125 GHz grade
+
+Release 1.2 is a second speed grade of release 1.1, `phlox_sed_1125`, for
+sockets that run the FFT engine and the fabric bridge at 1.125 GHz. Its
+function, RTL, model and testbench are release 1.1's (the frozen sources
+with the `eco/` patches), and it has release 1.0.1's die, pins, pin order
+and power pins, so it drops into the same slot. It is laid out again from
+synthesis at 888 ps, in its own build folder, with its own constraints,
+views and sign-off configuration. The Phlox-SED specification, section
+Speed grade 1.125 GHz, gives its targets and port budgets, and the grade's
+closure plan the path classes at 888 ps and what was done about them.
+
+- `flow/grade_1125.mk` is the grade's settings file. It reads the release
+  settings and sets only what the grade changes: the functional SDC in
+  `flow/constraints/grade_1125/` (888 ps, 312 and 359 ps on the spectrum
+  ports, 452 and 479 ps on the report port; the shift SDC is release
+  1.0.1's), and two scripts of its own that run inside release stages
+  through settings that are empty for the releases.
+- `flow/scripts/scan_pins_fixed.tcl` runs after scan stitching and puts
+  every scan pin back at its position in `views/phlox_sed.pins`, since the
+  grade's chains end elsewhere.
+- `flow/scripts/clock_buffer_rails.tcl` runs after the tree is built and
+  moves tree buffers along their rows toward the rail vias. Without it the
+  first run dropped VDD by 3.14% under two tree buffers at the east end of
+  the `u_mask` channel (run r21).
+- `make grade-final` runs the release stages in `build/g1125/tree`, whose
+  `rtl/` is the patched RTL and whose `build/flow` is `build/g1125/flow`.
+  `make grade-views` writes the views into `build/g1125/views`, and `make
+  grade-checks` runs the own checks there. The release builds are not
+  touched, and `make eco-final` stays up to date after every grade change.
+- `signoff/phlox_sed_1125.toml` includes the grade's limits, names the
+  grade's netlist, layout and design file (`grade_1125/design.json`), and
+  holds the LEF and pin order to release 1.0.1's and the Liberty, SDC and
+  port timing files to `grade_1125/views/`.
+
+The first run took the release flow unchanged and met 888 ps (+25.8 ps at
+SS at sign-off), but its scan pins had moved and VDD dropped 3.14% (run
+r21). Run r22 fixed both and gave SIGNOFF PASS in both modes, with every
+own check passing and the port hold margins held at SS and FF. No RTL change
+was needed. The worst setup path is `rpt_tready` into the report port's
+registers, +26.4 ps at SS.
+
+Release 1.2's sign-off judged the same groups as release 1.0.1's, with the
+grade's own limits, and the goals on die width and height besides. The
+limits of release 1.0.1's checks, listed above, hold for it as well.
+Beyond them:
+
+- DRC ran on the default draw of 59 windows only.
+- The grade's mean clock arrival lies 8.8 to 16.7 ps later than release
+  1.1's, so the SoC balances its neighbours to the grade's own figure
+  (integration notes, section Release 1.2).
+
+To rebuild any release from a clean checkout:
 
 ```
-make signoff                      # release 1.0.1, then the ECO of release 1.1, each signed off
+make signoff                      # release 1.0.1, the ECO of release 1.1 and the grade, each signed off
 make final views                  # release 1.0.1 only: build/flow and build/views
 make eco-final eco-views          # release 1.1: build/eco/flow and build/eco/views
+make grade-final grade-views      # release 1.2: build/g1125/flow and build/g1125/views
 signoff run signoff/phlox_sed.toml --release       # release 1.0.1
 signoff run signoff/phlox_sed_eco1.toml --release  # release 1.1
+signoff run signoff/phlox_sed_1125.toml --release  # release 1.2
 ```
 
 ## Layout of the repository
@@ -211,6 +268,7 @@ signoff run signoff/phlox_sed_eco1.toml --release  # release 1.1
 | `tests/` | the CI steps, the sign-off steps, the build comparison and their test benches |
 | `views/` | hand-off views: LEF abstract, late and early Liberty models at SS, TT and FF, SDC of each mode at each corner, pin order, port timing of the models |
 | `eco/` | release 1.1: the RTL and testbench patches, the patched design for the bench, the ECO's plan of registers, and release 1.1's timing views |
+| `grade_1125/` | release 1.2: the design file of the 1.125 GHz grade and its timing views |
 
 ## Tools
 
@@ -243,7 +301,12 @@ make eco-layout      # release 1.1: the patched cones in the release 1.0.1 final
 make eco-final       # release 1.1: fill, extraction, final timing, GDS
 make eco-views       # release 1.1: hand-off views and port timing in build/eco/views
 make eco-checks      # release 1.1: the own checks on the ECO's final database
-make signoff         # everything to GDS for both releases, then signoff and the own checks
+make grade-place     # release 1.2: the grade through global placement, in build/g1125
+make grade-final     # release 1.2: the grade to GDS
+make grade-views     # release 1.2: hand-off views and port timing in build/g1125/views
+make grade-checks    # release 1.2: the own checks on the grade's final database
+make port-hold       # hold slack of the port paths against the specification's margins
+make signoff         # everything to GDS for the three releases, then signoff and the own checks
 ```
 
 Each stage keeps a hash of its inputs and restarts only when they change.
@@ -296,7 +359,10 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
 the floorplan and scan check (`flow/scripts/check_floorplan.tcl`), the scan
 shift simulation (`make scan-sim`) and the four-state reset simulation
-(`make xsim`). The goals are left to the full sign-off, because the
+(`make xsim`). For release 1.2 it runs the grade's flow through global
+placement (`make grade-place`) and `signoff run --early` of the grade's
+configuration on that database, which judges the grade's constraints and
+taps. The grade's bench is release 1.1's, which the step before runs. The goals are left to the full sign-off, because the
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
@@ -328,6 +394,31 @@ known and left as they are:
   database files in every run seen but is not shown to repeat by
   construction; the route stage's incremental global route did not (run
   r17). Thread counts other than eight were not tried.
+- Release 1.2: `clock_buffer_rails.tcl` takes any via from a rail upward
+  as a feed point, the rails' own M1-to-M2 via arrays among them, which
+  join the two rail layers only. It therefore moved `clkbuf_leaf_26` 1.4 um
+  toward the centre of such an array, not the 3.5 um to 6 um from the VDD
+  stack that its rule intends, and VDD dropped 2.73% there (run r22). With
+  that buffer 6 um from the stack, the sign-off's IR script on a copy of
+  run r21 read 2.21%. The script is an input of the grade's cts stage, so
+  correcting it means building the grade again from the tree.
+- Release 1.2: the port hold repair puts its buffers on the port net ahead
+  of the input buffer, so they delay every load of the port. The grade's
+  worst setup path, `rpt_tready` into the report port's registers, runs
+  through two of them (64.6 ps, +26.4 ps of slack). Buffering only the
+  branches to the port registers was not tried.
+- Release 1.2: the port hold rule takes half the skew, while the registers
+  spread about the mean unevenly (release 1.1: 11 ps early and 26 ps late
+  at SS). The rule was kept (design review G13).
+- The synthesis unit table (`synth_units.py`) takes its total area from
+  Yosys's hierarchy total, which Yosys rounds to three figures (1.45E+04
+  um2), so the total can be off by up to 50 um2; the unit rows are exact.
+  The script is an input of the frozen synthesis stage and was not changed
+  (design review G16).
+- The frozen ECO and finish stages read the SDC before the SPEF, so the
+  port budgets' reference register is picked on estimated wires there, and
+  their port figures differ from the sign-off's by about 6 ps. `make
+  port-hold` reads the SPEF first and equals the sign-off's port figures.
 - The ECO stage takes 17 to 23 minutes, most of it in router passes over
   the whole die, and it routes the clock root nets again. Its router patched
   two nets outside its reroute set in run r13, each by one shape, and
