@@ -25,8 +25,11 @@ step() {
 # LOCK, BENCH, COVERAGE AND MUTANTS
 # The goals wait for the full sign-off, because the die-area goal needs a
 # layout. The bench itself fails on a cycles-per-pair or latency miss.
+# Release 1.0.1's mutants are left to the full sign-off, to keep CI near
+# 20 minutes with the grade's steps. Release 1.1's, on the same RTL with its
+# patch, run below.
 step lock signoff lock
-step function signoff run signoff/phlox_sed.toml --only lock,design,bench,coverage,mutants -j "$CORES" \
+step function signoff run signoff/phlox_sed.toml --only lock,design,bench,coverage -j "$CORES" \
   --out build/signoff/ci_function
 
 # RELEASE 1.1 BENCH

@@ -352,8 +352,9 @@ make ci
 ```
 
 It runs `signoff lock`, `signoff run --only
-lock,design,bench,coverage,mutants` on release 1.0.1 and, after `make
-eco-src`, on release 1.1's patched design (`signoff/phlox_sed_eco1.toml`),
+lock,design,bench,coverage` on release 1.0.1 and `--only
+lock,design,bench,coverage,mutants`, after `make eco-src`, on release 1.1's
+patched design (`signoff/phlox_sed_eco1.toml`),
 the flow through detailed placement and scan stitching (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
@@ -362,13 +363,18 @@ shift simulation (`make scan-sim`) and the four-state reset simulation
 (`make xsim`). For release 1.2 it runs the grade's flow through global
 placement (`make grade-place`) and `signoff run --early` of the grade's
 configuration on that database, which judges the grade's constraints and
-taps. The grade's bench is release 1.1's, which the step before runs. The goals are left to the full sign-off, because the
+taps. The grade's bench is release 1.1's, which the step before runs.
+
+With the grade's steps CI took 22.7 minutes at three threads on this
+machine, with a clean build running beside it (commit d93faae, 11 passed);
+the grade's steps took about 6 of them and release 1.0.1's mutant run 2.
+CI therefore leaves release 1.0.1's mutants out. They are judged in every
+full sign-off, and release 1.1's mutants, on the same RTL with its patch,
+still run in CI. The goals are left to the full sign-off, because the
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
-ends with a line `N passed, N failed`. `.ci/run` calls it. From a fresh
-clone of commit d10c315 with an empty HOME and no other environment than
-`PATH` and `FLOW_HOME`, it took 18 minutes at three threads (9 passed, 0
-failed), with the clean build of run r20 running beside it.
+ends with a line `N passed, N failed`. `.ci/run` calls it, with an empty
+HOME and no other environment than `PATH` and `FLOW_HOME`.
 
 ## Open items
 
