@@ -370,7 +370,11 @@ machine, with a clean build running beside it (commit d93faae, 11 passed);
 the grade's steps took about 6 of them and release 1.0.1's mutant run 2.
 CI therefore leaves release 1.0.1's mutants out. They are judged in every
 full sign-off, and release 1.1's mutants, on the same RTL with its patch,
-still run in CI. The goals are left to the full sign-off, because the
+still run in CI. So trimmed, CI took 21 minutes on this machine from a
+fresh clone of commit e49be9f with an empty HOME (11 passed, 0 failed),
+again beside a clean build. The CI run of the commit before the grade took
+18 minutes here under the same load and 15 minutes on CI itself, so about
+18 minutes are expected there; that was not measured. The goals are left to the full sign-off, because the
 die-area goal needs a layout, and the testbench itself fails on a
 cycles-per-pair or latency miss. It
 ends with a line `N passed, N failed`. `.ci/run` calls it, with an empty
