@@ -132,7 +132,13 @@ What is weak
   the sign-off's IR script on a copy of r21 read 2.21%.
 - The worst setup path, ``rpt_tready`` into ``u_rpt_out``, still runs
   through two port hold buffers ahead of the input buffer (64.6 ps).
-- DRC ran on the default draw only.
+- DRC: beside the default draw (59 of the die's 294 windows, no
+  violation, 15,783 markers in 16 rules that stock blocks break), two more
+  draws on the same GDS (``signoff run signoff/phlox_sed_1125.toml --only
+  drc --seed 2`` and ``--seed 3``, ``-j 3``) found no violation either
+  (15,639 markers in 17 rules, 894 s; 15,777 in 16 rules, 982 s). How many
+  different windows the three draws covered was not counted, and the other
+  windows were not checked.
 
 .. image:: r22_routed.png
    :width: 600

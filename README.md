@@ -62,7 +62,7 @@ which run r20 repeated from a clean checkout, and release 1.2's (the
 | Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | r18, r19, r22 |
 | Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.73% VDD, 2.44% VSS | r18, r19, r22 |
 | Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | r18, r19, r22 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in the default draw | r18, r19, r22 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in three draws of windows | r18, r19, r22 |
 | SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | r18, r19, r22, `check_vt.tcl` |
 | Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | r18, r19, r22 |
 | Latency | at most 20 cycles | 18 | 18 | 18 | r18, r19, r22 |
@@ -238,7 +238,10 @@ grade's own limits, and the goals on die width and height besides. The
 limits of release 1.0.1's checks, listed above, hold for it as well.
 Beyond them:
 
-- DRC ran on the default draw of 59 windows only.
+- DRC: the default draw and two more (`--seed 2` and `--seed 3`) on the
+  grade's GDS found no violation, 59 windows of 294 each; how many
+  different windows they covered together was not counted, and the other
+  windows were not checked (run r22).
 - The grade's mean clock arrival lies 8.8 to 16.7 ps later than release
   1.1's, so the SoC balances its neighbours to the grade's own figure
   (integration notes, section Release 1.2).
