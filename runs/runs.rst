@@ -253,8 +253,19 @@ compared with it.
      - 0 router, 0 deck
      - 45,012
      - 6,300
+   * - r23
+     - 9e79b06 with the release 1.1 patch
+     - release 1.2: the three releases from a clean checkout, SIGNOFF PASS
+       for each, equal to the working build; release run of release 1.2
+     - +26.4
+     - 0
+     - +9.5
+     - 0
+     - 0 router, 0 deck
+     - 45,012
+     - 6,300
 
-Timing of r21 and r22 is at 888 ps with the grade's SDC.
+Timing of r21 to r23 is at 888 ps with the grade's SDC.
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

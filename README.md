@@ -17,20 +17,20 @@ a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: release 1.1, signed off at commit aa2f0d1 (run r20); release
-1.0.1 stays signed off at commit e892f3f (run r18).** Release 1.1 adds the
-sweep summary's `PEAKS_DROPPED` flag as a functional ECO on release
-1.0.1's routed database (section Release 1.1). Run r20 cloned the release
-commit and ran `make signoff` from an empty build folder at eight threads:
-it rebuilt release 1.0.1's database with the hash of runs r17 and r18, ran
-the ECO on it, and gave SIGNOFF PASS for `signoff/phlox_sed.toml` and for
-the ECO's `signoff/phlox_sed_eco1.toml`, with all of the project's own
-checks passing on both databases. Every database, GDS, SPEF and view of
-that build equals the working build of run r19. `signoff run
-signoff/phlox_sed_eco1.toml --release` then passed, with `signoff/pending`
-and `tb/pending` empty. Commits after aa2f0d1 change only documents and
-run records, and the build comparison script's handling of the patched
-netlist's source paths.
+**Status: release 1.2, the 1.125 GHz grade, signed off at commit c97e790
+(runs r22 and r23); release 1.1 stays signed off at commit aa2f0d1 (run
+r20) and release 1.0.1 at commit e892f3f (run r18).** Release 1.2 is
+release 1.1's function laid out again for 888 ps on release 1.0.1's die and
+pins (section Release 1.2). Run r23 cloned the repository and ran `make
+signoff` from an empty build folder at eight threads: it rebuilt release
+1.0.1 and release 1.1 equal to run r20's clean build of aa2f0d1, built the
+grade, and gave SIGNOFF PASS for `signoff/phlox_sed.toml`,
+`signoff/phlox_sed_eco1.toml` and `signoff/phlox_sed_1125.toml`, with the
+project's own checks passing on all three databases. Every database, GDS,
+SPEF and view of that build equals the working build. `signoff run
+signoff/phlox_sed_1125.toml --release` then passed, with `signoff/pending`
+empty. Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a
+functional ECO on release 1.0.1's routed database (section Release 1.1).
 
 Release 1.0.1 has release 1.0's RTL, outline and targets. It changed how
 the block is built, so that a build of the release commit repeats exactly
@@ -71,7 +71,7 @@ which run r20 repeated from a clean checkout, and release 1.2's (the
 | Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, `make xsim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | r18, r19, r22 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r18, r19, r22 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | see Status | r17, r18, r20, `tests/compare_builds.sh` |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | r17, r18, r20, r23, `tests/compare_builds.sh` |
 | Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | r18, r19, r22 |
 | Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | r19 |
@@ -314,9 +314,11 @@ make signoff         # everything to GDS for the three releases, then signoff an
 
 Each stage keeps a hash of its inputs and restarts only when they change.
 `build/` may be a link to a cache folder. From an empty build folder,
-`make signoff` took 89 minutes at eight threads in run r18, with a second
-build running beside it: 57 for the flow (31 in routing, 17 in the ECO
-stage), the rest for the views, the sign-off command and the own checks.
+`make signoff` took 4 hours 16 minutes at eight threads for the three
+releases in run r23 (17 steps), with other runs beside it: about an hour
+for each flow (routing about 31 minutes, the ECO stage 18), 18 minutes for
+release 1.1's ECO, and the rest for the views, the three sign-off runs and
+the own checks.
 Between the flow and
 the sign-off command it runs `make views`, because the sign-off command
 compares the committed views in `views/` with the built ones. Besides
