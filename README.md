@@ -29,7 +29,8 @@ grade, and gave SIGNOFF PASS for `signoff/phlox_sed.toml`,
 project's own checks passing on all three databases. Every database, GDS,
 SPEF and view of that build equals the working build. `signoff run
 signoff/phlox_sed_1125.toml --release` then passed, with `signoff/pending`
-empty. Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a
+empty. Commits after c97e790 change only documents and run records.
+Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a
 functional ECO on release 1.0.1's routed database (section Release 1.1).
 
 Release 1.0.1 has release 1.0's RTL, outline and targets. It changed how
