@@ -45,20 +45,28 @@ do-synth:
 	cat $(BUILD)/reports/synth_units.txt
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/pdn.tcl
+# A settings file may replace the macro, pin and grid scripts, and name
+# scripts that run after them in the same stage (FLOORPLAN_EXTRA_SCRIPTS),
+# with their own inputs and settings. The releases keep the defaults, so
+# their stage key is as before.
+MACRO_SCRIPT ?= $(SCRIPTS)/macros.tcl
+PIN_SCRIPT ?= $(SCRIPTS)/pins.tcl
+PDN_SCRIPT ?= $(SCRIPTS)/pdn.tcl
+FLOORPLAN_EXTRA_SCRIPTS ?=
+FLOORPLAN_EXTRA_FILES ?=
+FLOORPLAN_EXTRA_SETTINGS ?=
+FLOORPLAN_SCRIPTS := $(SCRIPTS)/floorplan.tcl $(MACRO_SCRIPT) $(PIN_SCRIPT) $(PDN_SCRIPT)
 FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA SCAN_CHAINS PLACE_SITE MACRO_NAMES MACRO_CHANNEL \
   MACRO_HALO IO_PLACER_H IO_PLACER_V PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_CUT_PITCH \
   ASAP7_USE_VT DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 floorplan: synth
-	@$(STAGE) floorplan "$(BUILD)/stamps/synth $(COMMON) $(FLOORPLAN_SCRIPTS)" "$(FLOORPLAN_SETTINGS)" \
+	@$(STAGE) floorplan "$(BUILD)/stamps/synth $(COMMON) $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_EXTRA_SCRIPTS) \
+	  $(FLOORPLAN_EXTRA_FILES)" "$(FLOORPLAN_SETTINGS) $(FLOORPLAN_EXTRA_SETTINGS)" \
 	  $(MAKE) --no-print-directory do-floorplan
 
 do-floorplan:
-	$(OPENROAD) $(SCRIPTS)/floorplan.tcl
-	$(OPENROAD) $(SCRIPTS)/macros.tcl
-	$(OPENROAD) $(SCRIPTS)/pins.tcl
-	$(OPENROAD) $(SCRIPTS)/pdn.tcl
+	$(foreach script,$(FLOORPLAN_SCRIPTS) $(FLOORPLAN_EXTRA_SCRIPTS),$(OPENROAD) $(script) &&) true
 
 # PLACEMENT
 # place is the CI stage: taps, scan flops, global placement and the checks.
@@ -73,8 +81,8 @@ place: floorplan
 do-place:
 	$(OPENROAD) $(SCRIPTS)/place.tcl
 
-# A settings file may name a script that runs after place_detail.tcl in the
-# same stage (DETAIL_EXTRA_SCRIPT), with its own inputs and settings. The
+# A settings file may name scripts that run after place_detail.tcl in the
+# same stage (DETAIL_EXTRA_SCRIPT), with their own inputs and settings. The
 # releases name none, so their stage key is as before.
 DETAIL_EXTRA_SCRIPT ?=
 DETAIL_EXTRA_FILES ?=
@@ -87,7 +95,7 @@ place-detail: place
 
 do-place-detail:
 	$(OPENROAD) $(SCRIPTS)/place_detail.tcl
-	$(if $(DETAIL_EXTRA_SCRIPT),$(OPENROAD) $(DETAIL_EXTRA_SCRIPT))
+	$(foreach script,$(DETAIL_EXTRA_SCRIPT),$(OPENROAD) $(script) &&) true
 
 # RUN RECORD
 # Figures, global-route congestion and a picture of the placed block.
@@ -145,5 +153,7 @@ include tests/checks.mk
 # RELEASE 1.1
 include flow/eco.mk
 
-# RELEASE 1.2: THE 1.125 GHZ SPEED GRADE
+# DERIVATIVES: RELEASE 1.2 (1.125 GHZ SPEED GRADE) AND RELEASE 1.3 (COMPACT)
+include flow/variant.mk
 include flow/grade.mk
+include flow/compact.mk

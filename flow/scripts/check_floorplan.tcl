@@ -17,6 +17,36 @@ proc setting {name} {
   return $::env($name)
 }
 
+# A target of the floorplan: a list of numbers from the environment, or the
+# releases' value when it is not set.
+proc target {name default count} {
+  set value $default
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set value $::env($name)
+  }
+  if {[llength $value] != $count} {
+    error "target $name is \"$value\", expected $count numbers"
+  }
+  foreach number $value {
+    if {![string is double -strict $number]} {
+      error "target $name is \"$value\", expected $count numbers"
+    }
+  }
+  return $value
+}
+
+proc same_box {first second} {
+  if {[llength $first] != 4 || [llength $second] != 4} {
+    return 0
+  }
+  foreach a $first b $second {
+    if {![string is double -strict $a] || ![string is double -strict $b] || abs($a - $b) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc open_db {file} {
   if {![file readable $file]} {
     error "cannot read $file"
@@ -36,7 +66,9 @@ proc um {block value} {
 # SETTINGS
 set layers [list [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER]]
 result [expr {$layers eq {M1 M7}}] "routing layers" "settings give [join $layers ..], plan M1..M7"
-result [expr {[setting DIE_AREA] eq "0 0 206.55 138.24" && [setting CORE_AREA] eq "2.16 2.16 204.39 136.08"}] \
+set plan_die [target PLAN_DIE_AREA "0 0 206.55 138.24" 4]
+set plan_core [target PLAN_CORE_AREA "2.16 2.16 204.39 136.08" 4]
+result [expr {[same_box [setting DIE_AREA] $plan_die] && [same_box [setting CORE_AREA] $plan_core]}] \
   "outline settings" "die [setting DIE_AREA], core [setting CORE_AREA]"
 result [expr {[setting SCAN_CHAINS] == 8}] "scan settings" "[setting SCAN_CHAINS] chains"
 
@@ -55,13 +87,21 @@ set die [$block getDieArea]
 set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
   format %.3f [um $block $value]
 }]
-result [expr {$outline eq {0.000 0.000 206.550 138.240 2.160 2.160 204.390 136.080}}] "frozen outline" \
-  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen 206.55 x 138.24 and 202.23 x 133.92" \
-    [um $block [$die dx]] [um $block [$die dy]] $core_width $core_height]
+set planned [lmap value [concat $plan_die $plan_core] {format %.3f $value}]
+lassign $plan_die die_x0 die_y0 die_x1 die_y1
+lassign $plan_core core_x0 core_y0 core_x1 core_y1
+result [expr {$outline eq $planned}] "frozen outline" \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen %g x %g and %g x %g" \
+    [um $block [$die dx]] [um $block [$die dy]] $core_width $core_height \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+set plan_utilization [target PLAN_UTILIZATION 54 1]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-result [expr {abs($utilization - 54.0) <= 1.0}] "utilization" [format "%.2f%% of the core at the floorplan, target 54 +- 1" $utilization]
+result [expr {abs($utilization - $plan_utilization) <= 1.0}] "utilization" \
+  [format "%.2f%% of the core at the floorplan, target %g +- 1" $utilization $plan_utilization]
+set plan_aspect [target PLAN_ASPECT 1.5 1]
 set aspect [expr {$core_width / $core_height}]
-result [expr {abs($aspect - 1.5) <= 0.02}] "aspect ratio" [format "%.4f (core %.3f x %.3f um), target 1.5 +- 0.02" $aspect $core_width $core_height]
+result [expr {abs($aspect - $plan_aspect) <= 0.02}] "aspect ratio" \
+  [format "%.4f (core %.3f x %.3f um), target %g +- 0.02" $aspect $core_width $core_height $plan_aspect]
 
 # PLACED DATABASE
 set db [open_db $placed_file]
@@ -70,7 +110,9 @@ set tech [$db getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Macro order and orientation, west to east, all flush with the north edge.
+# Macro order and orientation, west to east. The row is flush with the
+# north edge, and the peak list with the east edge at the corner that
+# MACRO_ARRANGEMENT names.
 set plan {
   *u_avg_obs*u_sram_even* MY *u_avg_obs*u_sram_odd* R0
   *u_avg_ref*u_sram_even* MY *u_avg_ref*u_sram_odd* R0
@@ -97,17 +139,42 @@ foreach inst $macros {pattern orient} $plan {
 result $order_ok "macro order" [join $found ", "]
 
 set flush_ok 1
-foreach inst $macros {
+foreach inst [lrange $macros 0 end-1] {
   if {[[$inst getBBox] yMax] != [$core yMax]} {
     set flush_ok 0
   }
 }
 set last [lindex $macros end]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-if {$last eq "" || [$core xMax] - [[$last getBBox] xMax] >= $site_width} {
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "north_row"}]
+switch $arrangement {
+  north_row {
+    set corner_edge yMax
+    set flush_detail "north edge for all, east edge for the peak list"
+  }
+  south_east {
+    set corner_edge yMin
+    set flush_detail "north edge for the row, south and east edges for the peak list"
+  }
+  default {
+    error "unknown macro arrangement $arrangement"
+  }
+}
+if {$last eq "" || [[$last getBBox] $corner_edge] != [$core $corner_edge]
+    || [$core xMax] - [[$last getBBox] xMax] >= $site_width} {
   set flush_ok 0
 }
-result $flush_ok "macros flush" "north edge for all, east edge for the peak list"
+result $flush_ok "macros flush" $flush_detail
+
+# Only a derivative sets a west margin. The releases' row starts at the west
+# edge of the core, and their report has no line for it.
+set plan_margin [target PLAN_WEST_MARGIN 0 1]
+if {$plan_margin > 0} {
+  set first [lindex $macros 0]
+  set margin [expr {$first eq "" ? -1.0 : [um $block [expr {[[$first getBBox] xMin] - [$core xMin]}]]}]
+  result [expr {$margin >= $plan_margin}] "west margin" \
+    [format "%.2f um free between the west edge of the core and the row, target at least %g" $margin $plan_margin]
+}
 
 set channels {}
 foreach {even odd} [lrange $macros 0 5] {
@@ -115,13 +182,15 @@ foreach {even odd} [lrange $macros 0 5] {
     lappend channels [format %.2f [um $block [expr {[[$odd getBBox] xMin] - [[$even getBBox] xMax]}]]]
   }
 }
+lassign [target PLAN_CHANNEL "16 20" 2] channel_min channel_max
 set channel_ok [expr {[llength $channels] == 3}]
 foreach channel $channels {
-  if {$channel < 16.0 || $channel > 20.0} {
+  if {$channel < $channel_min || $channel > $channel_max} {
     set channel_ok 0
   }
 }
-result $channel_ok "pin channels" "[join $channels {, }] um between facing pin edges, plan about 18"
+result $channel_ok "pin channels" \
+  "[join $channels {, }] um between facing pin edges, plan about [format %g [expr {($channel_min + $channel_max) / 2.0}]]"
 
 # Keep-outs: no row within the halo of a macro, and a blockage on each seam
 # where two macros stand back to back.

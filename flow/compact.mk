@@ -1,0 +1,5 @@
+# RELEASE 1.3: THE COMPACT DERIVATIVE
+# The port hold margins are the larger of the specification's figures and
+# half the derivative's own skew plus 6 ps, which port_hold.tcl also checks.
+COMPACT_BUILD := build/compact
+$(eval $(call variant,compact,flow/config_compact.mk,$(COMPACT_BUILD)))

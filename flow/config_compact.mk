@@ -1,0 +1,49 @@
+# SETTINGS OF THE COMPACT DERIVATIVE (RELEASE 1.3)
+# Release 1.1's function, clock and port budgets in the slot of the next SoC
+# floorplan. The release settings are read first, and only what the
+# derivative changes is set again here. The stages run in build/compact/tree,
+# whose rtl/ is the patched RTL of release 1.1 (flow/compact.mk).
+include flow/config.mk
+
+# FLOORPLAN
+# The slot is 185.00 x 123.30 um. The core keeps release 1.0.1's 2.16 um
+# margin on the west and south, and its top lies on a multiple of 2.16 um
+# (120.96), so that the M4 pins of macros flush with it land on M4 tracks.
+# Its width is a whole number of sites.
+export DIE_AREA = 0 0 185.00 123.30
+export CORE_AREA = 2.16 2.16 182.79 120.96
+
+# MACROS
+MACRO_SCRIPT = flow/scripts/macros_compact.tcl
+export MACRO_ARRANGEMENT ?= north_row
+export MACRO_CHANNEL = 14
+export MACRO_WEST_MARGIN = 7.02
+FLOORPLAN_EXTRA_SETTINGS += MACRO_ARRANGEMENT MACRO_WEST_MARGIN
+
+# PINS
+PIN_SCRIPT = flow/scripts/pins_compact.tcl
+export RELEASE_PIN_FILE = views/phlox_sed.pins
+FLOORPLAN_EXTRA_FILES += $(RELEASE_PIN_FILE)
+FLOORPLAN_EXTRA_SETTINGS += RELEASE_PIN_FILE
+
+# SCAN PINS
+# After stitching, every scan pin goes to its place in the derivative's pin
+# file, which the pin script writes with the release order.
+export SCAN_PIN_FILE = build/flow/reports/scan_pins.txt
+DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
+DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
+DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
+
+# FLOORPLAN TARGETS
+# check_floorplan.tcl holds the floorplan to these figures instead of the
+# releases'. The utilization is that of the cells and macros at the
+# floorplan (68.21% in the first build of the derivative), held to +- 1.
+# The west pin column is 41.2 um tall and the band under the row 34.8 um,
+# so the row leaves at least 7 um free at the west edge of the core for the
+# top of the column.
+export PLAN_DIE_AREA = 0 0 185.00 123.30
+export PLAN_CORE_AREA = 2.16 2.16 182.79 120.96
+export PLAN_UTILIZATION = 68
+export PLAN_ASPECT = 1.52
+export PLAN_CHANNEL = 12 16
+export PLAN_WEST_MARGIN = 7
