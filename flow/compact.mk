@@ -3,3 +3,7 @@
 # half the derivative's own skew plus 6 ps, which port_hold.tcl also checks.
 COMPACT_BUILD := build/compact
 $(eval $(call variant,compact,flow/config_compact.mk,$(COMPACT_BUILD)))
+
+# The spare cells on the final database against the floorplan that placed
+# them, and the pin order of the derivative's views against release 1.0.1's.
+compact_EXTRA_CHECKS := check-spares check-pin-order

@@ -15,10 +15,33 @@ export CORE_AREA = 2.16 2.16 182.79 120.96
 
 # MACROS
 MACRO_SCRIPT = flow/scripts/macros_compact.tcl
-export MACRO_ARRANGEMENT ?= north_row
+export MACRO_ARRANGEMENT ?= south_east
 export MACRO_CHANNEL = 14
 export MACRO_WEST_MARGIN = 7.02
 FLOORPLAN_EXTRA_SETTINGS += MACRO_ARRANGEMENT MACRO_WEST_MARGIN
+
+# SPARE CELLS
+# Groups of the standard mix, placed and fixed after the grid and before
+# the taps and global placement. SPARE_SHARE is the share of the placed
+# cells (%) and SPARE_REACH the largest distance (um) from any row position
+# to a group.
+FLOORPLAN_EXTRA_SCRIPTS = flow/scripts/spare_cells.tcl
+export SPARE_SHARE = 1
+export SPARE_REACH = 20
+FLOORPLAN_EXTRA_SETTINGS += SPARE_SHARE SPARE_REACH TAP_DISTANCE
+
+# CLOCK TREE
+# Leaf buffers whose sinks arrive early get delay buffers ahead of them once
+# the tree is built, until the skew at SS is within CLOCK_BALANCE_SKEW (ps)
+# or no leaf can be delayed by another CLOCK_BALANCE_STEP (ps, the delay of
+# one CLOCK_BALANCE_BUFFER) without passing the latest flop. Unbalanced,
+# the first tree of the derivative had 82.5 ps of skew at SS (run r24).
+CTS_EXTRA_SCRIPT = flow/scripts/clock_balance.tcl
+export CLOCK_BALANCE_SKEW = 55
+export CLOCK_BALANCE_STEP = 15
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export CLOCK_BALANCE_ROUNDS = 4
+CTS_EXTRA_SETTINGS = CLOCK_BALANCE_SKEW CLOCK_BALANCE_STEP CLOCK_BALANCE_BUFFER CLOCK_BALANCE_ROUNDS
 
 # PINS
 PIN_SCRIPT = flow/scripts/pins_compact.tcl
@@ -47,3 +70,7 @@ export PLAN_UTILIZATION = 68
 export PLAN_ASPECT = 1.52
 export PLAN_CHANNEL = 12 16
 export PLAN_WEST_MARGIN = 7
+
+# OWN CHECKS
+# The pin file of the derivative's views, from its build tree.
+export PIN_ORDER_FILE = ../views/phlox_sed.pins

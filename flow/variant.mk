@@ -13,7 +13,7 @@ VARIANT_LINKS := Makefile flow tests eco tb views grade_1125 compact
 
 define variant
 .PHONY: $(1)-tree $(1)-synth $(1)-floorplan $(1)-place $(1)-place-detail $(1)-cts $(1)-route $(1)-eco $(1)-final \
-  $(1)-views $(1)-record $(1)-picture $(1)-checks
+  $(1)-views $(1)-record $(1)-picture $(1)-checks $(1)-check-floorplan
 
 $(1)_TREE := $(3)/tree
 $(1)_MAKE := $$(MAKE) --no-print-directory NUM_CORES=$$(NUM_CORES) CONFIG=$(2)
@@ -39,6 +39,10 @@ $(1)-record: $(1)-place-detail
 
 $(1)-picture: $(1)-final
 	cd $(3)/tree && $$($(1)_MAKE) -o final picture
+
+# The floorplan and scan targets on the stitched database, for CI.
+$(1)-check-floorplan: $(1)-place-detail
+	cd $(3)/tree && $$($(1)_MAKE) check-floorplan PLACED_DB=build/flow/3_5_scan.odb
 
 # HAND-OFF VIEWS
 $(1)-views: $(1)-final

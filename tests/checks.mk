@@ -1,4 +1,4 @@
-.PHONY: scan-sim xsim
+.PHONY: scan-sim xsim check-pin-order check-spares
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad -no_init -exit
@@ -62,3 +62,22 @@ xsim:
 	grep -qx "xsim: PASS" $(XSIM_WORK)/reset.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "xsim: FAILED, see $(XSIM_WORK)" >&2; fi; \
 	exit $$status
+
+# PIN ORDER
+# A built pin file against release 1.0.1's committed one: ports, sides,
+# layers and order, and the bus spacing on the west and east edges.
+PIN_ORDER_FILE ?= build/views/phlox_sed.pins
+PIN_ORDER_REFERENCE ?= views/phlox_sed.pins
+
+check-pin-order:
+	$(PYTHON_EXE) flow/scripts/check_pin_order.py $(PIN_ORDER_FILE) $(PIN_ORDER_REFERENCE)
+
+# SPARE CELLS
+# The spares of a later database against those of the floorplan that
+# placed them. SPARE_REACH is in um.
+SPARE_DB ?= build/flow/6_final.odb
+SPARE_PLAN_DB ?= build/flow/2_4_pdn.odb
+SPARE_REACH ?= 20
+
+check-spares:
+	SPARE_DB=$(SPARE_DB) SPARE_PLAN_DB=$(SPARE_PLAN_DB) SPARE_REACH=$(SPARE_REACH) $(OPENROAD) flow/scripts/check_spares.tcl

@@ -1,0 +1,144 @@
+source flow/scripts/common.tcl
+load_stage $build/4_2_cts_repaired.odb $::env(SDC_FILE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# DELAY BUFFERS
+# The tree builder balances its leaves by wire length, and in the compact
+# core the leaves far from the clock pin (the tops of the west channels)
+# arrive up to 50 ps after those near it. Leaf buffers whose sinks arrive
+# early get delay buffers ahead of them, one per round, as long as their
+# latest flop stays at or before the latest flop of the block.
+set target_skew $::env(CLOCK_BALANCE_SKEW)
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+if {$delay_master eq "NULL"} {
+  utl::error FLW 1050 "no cell $::env(CLOCK_BALANCE_BUFFER)"
+}
+
+proc arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 1051 "clock pin $name has no arrival"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# LEAF NETS
+# A leaf net is driven by a tree buffer and has clock gate or flop clock
+# pins. Each leaf gets its earliest sink and its latest flop, through its
+# gates.
+proc leaves {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [sinks_of $net]
+    if {[llength $sinks]} {
+      lappend found [list $driver $sinks]
+    }
+  }
+  return $found
+}
+
+proc leaf_figures {sinks} {
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm $sinks {
+    set time [arrival $iterm]
+    set earliest [expr {min($earliest, $time)}]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach flop [sinks_of [[$inst findITerm GCLK] getNet]] {
+        set latest [expr {max($latest, [arrival $flop])}]
+      }
+    } else {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# ROUNDS
+# The SRAM buffers that stand beside a leaf buffer and share its input are
+# delayed with it, so that each SRAM stays clocked with its flops.
+set inserted 0
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set figures {}
+  set block_latest -1e9
+  set block_earliest 1e9
+  foreach leaf [leaves] {
+    lassign $leaf driver sinks
+    lassign [leaf_figures $sinks] earliest latest
+    lappend figures [list [$driver getName] $driver $earliest $latest]
+    set block_latest [expr {max($block_latest, $latest)}]
+    set block_earliest [expr {min($block_earliest, $earliest)}]
+  }
+  puts [format "round %d: %d leaf nets, earliest sink %.1f ps, latest flop %.1f ps, skew %.1f ps" $round \
+    [llength $figures] $block_earliest $block_latest [expr {$block_latest - $block_earliest}]]
+  set step $::env(CLOCK_BALANCE_STEP)
+  set delayed 0
+  foreach entry [lsort -index 0 $figures] {
+    lassign $entry driver_name driver earliest latest
+    if {$earliest >= $block_latest - $target_skew || $latest + $step > $block_latest} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    set name [$driver getName]_delay$round
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    set box [$driver getBBox]
+    foreach iterm [$feed getITerms] {
+      set other [$iterm getInst]
+      if {[string match clkbuf_sram_* [$other getName]] && [[$other getBBox] xMin] == [$box xMin]
+          && [[$other getBBox] yMin] == [$box yMin]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr delayed
+  }
+  puts "round $round: $delayed leaf buffers delayed"
+  incr inserted $delayed
+  if {!$delayed} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+check_placement -verbose
+puts "clock balance: $inserted delay buffers"
+
+save_stage 4_2_cts_repaired
