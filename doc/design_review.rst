@@ -13,7 +13,11 @@ cases added E11. The plan and limits of the 1.125 GHz grade were reviewed by
 reading them against the budgets, which gave G1 to G4. The grade's
 specification section and closure plan were then read against the
 requirements, the budgets and the first run at 888 ps (run r21) by a reader
-who had no part in them, which gave G5 to G21. The test column names the testbench run (the
+who had no part in them, which gave G5 to G21. The plan and limits of the
+compact derivative were reviewed by reading them against the budgets, which
+gave C1 to C5, and its specification section and floorplan plan were then
+read against the requirements and the budgets by a reader who had no part
+in them, which gave the rows from C6 on. The test column names the testbench run (the
 ``+test=`` argument) or the flow run that covers each case. Their results
 are in the runs table and in the README.
 
@@ -480,3 +484,57 @@ are in the runs table and in the README.
      - Run records r21 to r23, and the grade's views in
        ``grade_1125/views/``.
      - ``rebuilt`` group of the grade's sign-off, runs r22 and r23
+   * - C1
+     - The derivative's plan took its port hold margins from its own skew
+       alone (half the skew plus 6 ps). Release 1.1's skew already gives
+       36.0 and 31.0 ps at SS and FF, and a shorter tree with 50 and 40 ps
+       of skew would give 31 and 26 ps, 7 and 6 ps under the
+       specification's 38 and 32 ps. The margin covers the neighbours'
+       registers clocked early, and the FFT engine and the bridge do not
+       change with the derivative.
+     - serious
+     - The margin is the larger of the specification's 38 ps at SS and
+       32 ps at FF and the derived one (specification, Compact derivative).
+     - ``make port-hold`` at SS and FF on the derivative's final database,
+       in ``make compact-checks`` (run r25)
+   * - C2
+     - With 84 um macros in a 119 um core the free height at any x is
+       35 um whether a pair stands north or south. With the mask pair on
+       the south edge, the traffic from west to east would pass through
+       9.6 um between the pairs or over the macros, and the pair would
+       cover 52 um of the south pin edge.
+     - moderate
+     - The arrangement was dropped. The trials compare the row with the
+       peak list at the north-east and at the south-east corner.
+     - Trial placements A and B (run r24, section Arrangements of the
+       floorplan plan)
+   * - C3
+     - Release 1.0.1's pin order and 0.288 um spacing with the 2.88 um
+       group gap put 135 pins over 41.2 um, while the band under a north
+       row is 35 um tall. About 22 pins (the top ``obs_tdata`` bits) would
+       face the back of ``u_avg_obs.u_sram_even`` 3.24 um from the west
+       edge.
+     - moderate
+     - The row starts 7.02 um east of the core's west edge, and the column
+       starts one row above the core's south edge, so that its top faces
+       free rows.
+     - ``check_floorplan.tcl`` (west margin, pin sides) and
+       ``check_pin_order.py`` (order and spacing) in ``make compact-checks``;
+       the global route overflow at the west edge (runs r24 and r25)
+   * - C4
+     - CI took 21 minutes here beside a clean build, the grade's steps
+       about 6 of them, and the derivative through global placement and
+       ``--early`` adds 4 to 5 minutes to a 20-minute aim.
+     - moderate
+     - CI runs the grade and the derivative beside the releases' steps,
+       each chain with its own log, and the derivative goes through scan
+       stitching, its floorplan check, ``--early`` and the spare check.
+     - CI's time on the release commit, in the README
+   * - C5
+     - A die of 185 x 100 um or 150 x 123.3 um passes width at most 185.00,
+       height at most 123.30 and area at most 22,811 um2, but not the slot
+       that the FFT engine and the bridge abut.
+     - minor
+     - The limits hold die width to 184.99 to 185.01 um and height to
+       123.29 to 123.31 um.
+     - ``goals`` group of the derivative's sign-off (run r25)

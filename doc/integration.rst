@@ -5,8 +5,8 @@ Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from run
 r18, the release run of release 1.0.1, unless another run is named;
-release 1.1's differences and the 1.125 GHz grade's (release 1.2) are in
-the last two sections. Run
+release 1.1's differences, the 1.125 GHz grade's (release 1.2) and the
+compact derivative's (release 1.3) are in the last three sections. Run
 r18 built the block twice from fresh clones of the release commit and
 signed off one of the two builds, which are equal.
 
@@ -459,3 +459,112 @@ the grade's port timing table every model figure lies on the safe side of
 the block's (0 of 2,640 optimistic). The ports with the least room at SS
 are ``rpt_tready``, whose data must arrive 171.2 ps before the clock at the
 pin, and the ``ref_tvalid`` and ``ref_tlast`` inputs, 282.6 ps.
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 is release 1.1's function, clock and port budgets in a die of
+185.00 x 123.30 um, ``phlox_sed_compact``, for the slot of the next SoC
+floorplan (Phlox-SED specification, section Compact derivative). Its
+outline differs from release 1.0.1's, so every view is the derivative's
+own.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, their order, sides and layers and the bus spacing of 0.288 um
+are release 1.0.1's, on the new edges. The positions below are pin centres
+as the pin script placed them (run r24), and
+``compact/views/phlox_sed.pins`` gives every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+   * - west
+     - the ref group, then the obs group, in release 1.0.1's order
+     - y 2.41 to 43.60 um
+   * - east
+     - the report group, controls at the south end
+     - y 46.33 to 65.63 um
+   * - south
+     - the scan pairs of chains 0 to 7 from west to east, with ``rst_n``,
+       ``core_clk`` and ``scan_en`` at x 91.55, 92.51 and 93.47 um
+     - x 8.84 to 168.35 um
+
+The scan pins stand at release 1.0.1's positions scaled to the narrower
+edge and do not move with the chains. ``make compact-checks`` runs
+``flow/scripts/check_pin_order.py``, which fails if the derivative's pin
+file differs from ``views/phlox_sed.pins`` in ports, directions, edges,
+layers or order, or in the spacing on the west and east edges.
+
+The supplies are M9 straps as in release 1.0.1, 1.6 um wide at the same
+pitch. ``VSS`` straps are centred at x = 4.66 um + n x 10.8 um (n = 0 to
+16) and ``VDD`` straps at x = 10.06 um + n x 10.8 um (n = 0 to 15), and the
+layers are used as in section Layers.
+
+Clock of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own tree, with delay buffers ahead of its early
+leaves, so the SoC must balance the FFT engine and the fabric bridge to the
+derivative's own arrival (run r25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay, latest sink (limit 350 ps)
+     - 0.0 ps
+     - not reported
+     - 0.0 ps
+   * - Skew over all sinks (limit 80 ps)
+     - 0.0 ps
+     - not reported
+     - 0.0 ps
+   * - Mean arrival at the registers
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The port budgets are release 1.1's and count from this mean arrival. The
+hold margins at the ports are given in the Phlox-SED specification, section
+Port hold margin of the derivative.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 35 groups of 13 spare cells for metal-only ECOs
+(run r25, floorplan stage). An ECO may use:
+
+- The gates ``NAND2x1``, ``NOR2x1``, ``INVx1`` (two of each), ``BUFx2``,
+  ``AOI21x1``, ``OAI21x1`` and ``AO22x1`` (as a two-input mux), whose
+  inputs are tied low to the group's ``TIELOx1`` and whose outputs are
+  open.
+- The two ``SDFHx1`` flops of each group, which are clocked from the tree
+  and stitched into the scan chains, with D tied low. They have no reset,
+  so a reset is gated into D from spare gates. A flop that an ECO uses
+  stays in its chain.
+
+The cells are named ``spare_gNN_`` with their tag (``spare_g07_nand2_1``,
+``spare_g07_sdfh_2``). The floorplan stage lists each group's position and
+rows in ``build/compact/flow/reports/spare_cells.txt``. The gates and tie
+cells are dont_touch in the database, so an ECO lifts that on the cells it
+uses.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-views`` writes the derivative's views into
+``build/compact/views`` in the same way as release 1.0.1's, and they are
+kept in ``compact/views/``: the LEF abstract, the pin order, a late and an
+early Liberty model at SS, TT and FF, the SDC of each mode at each corner
+and the port timing table. The derivative's sign-off checks that each
+committed copy equals the one just built. None of release 1.0.1's views
+serves the derivative, and the models are read as in section Reading the
+models.

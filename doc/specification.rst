@@ -656,3 +656,256 @@ Power for the IR analysis
 The SRAMs' power scales with the clock: 2.65 mW (256x128) and 1.59 mW
 (256x64) at 888 ps, against 2.5 and 1.5 mW at 941 ps. The logic's power
 comes from the sustained workload run on the grade's final netlist.
+
+Compact derivative
+------------------
+
+Release 1.3 is a compact derivative, ``phlox_sed_compact``, for the slot
+that the next SoC floorplan leaves for the detector. It is release 1.1's
+function (the frozen RTL with the ``PEAKS_DROPPED`` change) with release
+1.1's clock of 941 ps and port budgets, laid out again in a die of
+185.00 x 123.30 um. That is 22,810.5 um2, 80% of release 1.0.1's die of
+206.55 x 138.24 um, and gives back 28,553 - 22,810.5 = 5,742.5 um2 (20.1%).
+Nothing in the RTL, the model or the testbench changes, so latency and
+throughput in cycles are release 1.1's. The pins keep release 1.0.1's
+order, sides and layers on the new edges, and the block carries spare cells
+for later metal-only changes. The derivative has its own settings
+(``flow/config_compact.mk``), build and hand-off views. Releases 1.0.1 to
+1.2 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - Clock, uncertainty and derates
+     - as for release 1.0.1 (section Targets), ``core_clk`` 941 ps in the
+       functional mode
+   * - Port budgets
+     - as for release 1.0.1 (section Port budgets)
+   * - Insertion delay and skew
+     - at most 350 ps and 80 ps, at SS and at FF
+   * - Outline
+     - die width 184.99 to 185.01 um, height 123.29 to 123.31 um, area at
+       most 22,811 um2 (design review C5)
+   * - Pins
+     - release 1.0.1's order, sides, layers and bus spacing, on the new
+       edges
+   * - Layers, IR drop
+     - M1 to M7 for signals, M8 and M9 for power; static IR drop at most 3%
+       per rail, with the SRAMs at 2.5 mW (256x128) and 1.5 mW (256x64)
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT otherwise
+   * - Spare cells
+     - at least 1% of the synthesized cells, every row position within
+       20 um of a group
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps release 1.0.1's margin of 2.16 um on the west and south
+edges. Its north edge lies at 120.96 um, a multiple of 2.16 um, so that the
+M4 pins of macros flush with it land on M4 tracks, and its width is a whole
+number of sites (3,345). The core is therefore 180.63 x 118.80 um
+(21,458.8 um2, aspect 1.5205), and the die margins are 2.21 um on the east
+and 2.34 um on the north.
+
+At the floorplan the synthesized cells take 5,507.6 um2 (LEF outlines) and
+the seven macros 9,129.1 um2, 68.21% of the core against 54% in release
+1.0.1 (run r24). The floorplan check holds the derivative to 68 +- 1% and
+an aspect of 1.52 +- 0.02. After placement and scan stitching, with the
+spare cells, the cells and macros take 0.0% of the core (run r25).
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The averager and mask macros are 84 um tall and the peak list 42 um, all
+16.72 um wide. In a core 118.8 um tall the row leaves a band of 34.8 um
+under it, and no macro can stand above another (84 + 42 > 118.8). Every
+arrangement therefore spends 117.04 um of the core's width on macros and
+shares the remaining 63.6 um between the west margin and the channels.
+
+- The six averager and mask macros stand in release 1.0.1's row, flush with
+  the north edge, in the same order and orientations, each pair facing its
+  pin channel. The row starts 7.02 um east of the core's west edge for the
+  top of the spectrum pin column (design review C3), and the three pin
+  channels are 14.06 um wide (18 um in release 1.0.1).
+- The peak-list macro stands at the south-east corner of the core, flush
+  with its east and south edges, with its pins facing west into the band.
+  The rows north of it, about 31 x 77 um beside the mask pair, take the
+  association and report logic.
+- Rows are cut 1.08 um around each macro, and a blockage covers each of
+  the two seams where macros stand back to back, as in release 1.0.1.
+
+Trial placements chose this arrangement over release 1.0.1's, which keeps
+the peak list at the north-east corner in the row. There the placer put
+``u_control`` at the top of the strip west of the row, setup missed by
+2.4 ps after the tree, and the VSS drop estimate read 4.73% (run r24). The
+trials and their figures are in the Phlox-SED compact derivative floorplan.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The order is release 1.0.1's (section Pin order), with the same pin sizes,
+layers and bus spacing of 0.288 um. The spans below are pin centres, as the
+pin script placed them in run r24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Rule on the new edge
+     - Span
+   * - west
+     - the ref group, then the obs group, from one row above the core's
+       south edge
+     - y 2.41 to 43.60 um
+   * - east
+     - the report group from 2.16 um above the peak-list macro, controls at
+       the south end
+     - y 46.33 to 65.63 um
+   * - south
+     - ``core_clk`` on the M5 track nearest the middle of the edge,
+       ``rst_n`` and ``scan_en`` 0.96 um to either side
+     - x 92.51 um for ``core_clk``
+   * - south
+     - scan pins at release 1.0.1's positions scaled by 185/206.55, each on
+       the nearest M5 track and at least 0.48 um from any other pin
+     - x 8.84 (``scan_in[0]``) to 168.35 um (``scan_out[7]``)
+
+- The west column is 41.2 um tall, taller than the 34.8 um band under the
+  row, so it cannot be centred on the band as in release 1.0.1. It starts
+  one row above the core's south edge, and its top, 6.6 um above the
+  bottom of the macro row, faces the free rows of the 7.02 um west margin
+  and not the back of a macro (design review C3). The floorplan check
+  requires at least 7 um there.
+- The report group lies on the free side of the peak-list macro, beside the
+  output register and the report stage.
+- Stitching moves the scan pins under the ends of the chains. The
+  place-detail stage puts every scan pin back at its scaled position
+  (``flow/scripts/scan_pins_fixed.tcl``), with its port buffer beside it,
+  so the scan pins do not move with the placement.
+- ``flow/scripts/check_pin_order.py`` holds the derivative's pin file to
+  release 1.0.1's: the same ports, directions, edges, layers and order on
+  every edge, and exactly release 1.0.1's gaps on the west and east edges
+  (0.288 um and the 2.88 um group gap). The south edge keeps the order but
+  not the spacing.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0.1's, unchanged: M1 and M2 rails, M9 straps 1.6 um
+wide at a pitch of 10.8 um for each net, joined to the rails and to the
+macros' M4 pins by one-cut via stacks, and M8 straps over the macros only.
+On the narrower die there are 17 VSS straps, centred at x = 4.66 um +
+n x 10.8 um, and 16 VDD straps at x = 10.06 um + n x 10.8 um (run r24).
+
+The static drop is limited to 3% per rail, with the SRAMs at 2.5 mW
+(256x128) and 1.5 mW (256x64) and the logic's power from the sustained
+workload run on the derivative's final netlist. Before routing the drop is
+estimated on a tree-stage database by ``flow/scripts/ir_estimate.tcl``.
+Each instance takes the power of the instance of the same name in release
+1.1's sign-off workload, or the mean of its cell type there for new
+buffers, the SRAMs get their specified power on top, and every M9 strap is
+a source. On release 1.1's final database the estimate reads 2.33% on VDD
+and 2.72% on VSS, equal to that release's sign-off. On the chosen
+arrangement's tree it reads 1.99% and 2.25% (run r24). The sign-off of run
+r25 measures the drop.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds 13 LVT cells on two neighbouring rows, the flops and the
+tie cell on one and the gates on the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - gates
+   * - ``BUFx2``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - buffer and complex gates
+   * - ``AO22x1``
+     - 1
+     - two-input mux, since the kit has no mux cell
+   * - ``SDFHx1``
+     - 2
+     - spare flops
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input
+
+The groups stand on a lattice of 7 x 5 cells of 25.80 x 23.76 um over the
+core, one group at the centroid of each cell's rows, spread evenly over the
+rows. There are 35 groups, 455 cells, 1.07% of the 42,719 synthesized
+cells, and the largest distance from any row position to a group is
+16.41 um against the target of 20 um (run r25, floorplan stage).
+
+The floorplan stage places the groups and fixes them after the grid and
+before the taps. Tapcell does not work around fixed cells, so the stage
+first inserts the taps and endcaps in a trial run with the place stage's
+settings, keeps the groups off those sites and off the macro halos and
+blockages, and removes the trial cells again. The stage writes each
+group's position and rows to ``spare_cells.txt`` among its reports.
+
+- The combinational spares and the tie cells are dont_touch, so that repair
+  and buffering leave them alone. Every input of a spare gate is tied low,
+  and its output has no net.
+- The spare flops are clocked from ``core_clk``'s root net, so the tree
+  builder takes them as sinks, and they are not dont_touch, because the
+  tree builder stops on a dont_touch sink. D and SI are tied low at
+  insertion and SE is on ``scan_en``. SDFH has no reset, so an ECO that
+  needs one gates it into D from spare gates.
+- Scan stitching, which is frozen, takes the spare flops into the eight
+  chains like every other flop. They shift with their chains, so scan
+  loads and observes them, and each one's QN drives only the next flop's
+  SI.
+- ``flow/scripts/check_spares.tcl`` compares the final database with the
+  floorplan that placed the spares: their count by cell, position,
+  orientation, fixed status, dont_touch and reach, and that their inputs
+  see only ties, the clock tree, ``scan_en`` and the scan path and their
+  outputs drive nothing but the scan path.
+
+Equivalence proves the final netlist against the synthesized one, with
+the scan ports taken as inserted at layout and ``scan_en`` held at 0, as
+for the releases. The spares add registers and gates that drive no output.
+LVS traces metal to every pin, so the spare pins that have no net are
+simply unconnected. The sign-off of run r25 checks both treatments.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One tree is built from ``core_clk`` at the middle of the south edge, with
+insertion delay at most 350 ps and skew at most 80 ps at SS and FF, as for
+release 1.0.1. The tree builder balances its leaves by wire length. In the
+compact core the leaves far from the clock pin, at the tops of the west
+channels, arrived up to 50 ps after those near it. The first tree of the
+chosen arrangement had 82.5 ps of skew at SS and 66.4 ps at FF after the
+tree's repair (run r24).
+
+After the repair, ``flow/scripts/clock_balance.tcl`` puts delay buffers
+(``BUFx4_ASAP7_75t_SL``, about 15 ps each) ahead of the leaf buffers whose
+sinks arrive early, one a round for up to four rounds, until the skew at SS
+is within 55 ps or no leaf can take another buffer without passing the
+latest flop. An SRAM clock buffer that stands beside a delayed leaf buffer
+and shares its input is delayed with it. On the trial the script added 51
+buffers and brought the skew to 55.0 ps at SS and 47.6 ps at FF, with the
+latest flop unchanged at 282.2 ps (run r24).
+
+Port hold margin of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every functional port path keeps a hold slack of the larger of the figures
+of section Port hold margin (38 ps at SS, 32 ps at FF) and half the
+derivative's own skew plus 6 ps (design review C1), on top of the 8 ps hold
+uncertainty. On the trial the delay buffers left 55.0 ps and 47.6 ps of
+skew, which give 33.5 ps and 29.8 ps, so the figures of section Port hold
+margin bind (run r24). In run r25 the tree has 0.0 ps of skew at SS and
+0.0 ps at FF, which give 0.0 ps and 0.0 ps, and the derivative's margins
+are 0.0 ps at SS and 0.0 ps at FF. ``make port-hold`` fails if a margin
+lies below half the measured skew plus 6 ps.

@@ -264,8 +264,22 @@ compared with it.
      - 0 router, 0 deck
      - 45,012
      - 6,300
+   * - r24
+     - 9e79b06 with the release 1.1 patch
+     - release 1.3: floorplan trials of the compact derivative, A
+       (``north_row``), B (``south_east``) and C (B with an 8.64 um strap
+       pitch); tree and global route at placement
+     - A -2.4, B +9.0
+     - A -6.4, B 0
+     - A +10.0, B +9.9
+     - 0 (A, B, C)
+     - not run
+     - A 41,632 placed (taps and endcaps 3,928 more), B 41,652
+     - A 6,032.4, B 6,032.7
 
-Timing of r21 to r23 is at 888 ps with the grade's SDC.
+Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r24's timing
+is after the tree, and its cells and cell area are from placement; C's
+equal B's.
 
 Run r13's router markers and the nets its ECO stage patched are analysed
 on that run's databases in the record "Run 13: router DRC markers and the

@@ -3,10 +3,9 @@
 # database, the synthesized and final netlists, the SPEF, the GDS, a DEF
 # written from each final database, every file that make views wrote, the
 # flow's reports and the stage logs (with run times taken out), and the
-# ECO's and the 1.125 GHz grade's databases, layout and views where a build
-# holds them. Prints one
-# line per item and fails on any difference or any file that is missing on
-# either side.
+# databases, layout and views of the ECO, the 1.125 GHz grade and the
+# compact derivative where a build holds them. Prints one line per item and
+# fails on any difference or any file that is missing on either side.
 #
 #   tests/compare_builds.sh BUILD_A BUILD_B
 set -uo pipefail
@@ -161,49 +160,52 @@ else
   echo "no ECO build in either folder, release 1.1 not compared"
 fi
 
-# RELEASE 1.2
-# The 1.125 GHz grade's stage databases, netlists, layout and views, when
-# either build holds them.
-# A build of a commit before the grade holds none, and then only the
-# releases are compared.
-if [ -d "$a/g1125" ] && [ ! -d "$b/g1125" ] || [ ! -d "$a/g1125" ] && [ -d "$b/g1125" ]; then
-  echo "only one build holds the 1.125 GHz grade, release 1.2 not compared"
-elif [ -d "$a/g1125" ]; then
+# RELEASES 1.2 AND 1.3
+# The stage databases, netlists, layout and views of the 1.125 GHz grade
+# (g1125) and of the compact derivative (compact), each when either build
+# holds it. A build of a commit before a variant holds none of it, and then
+# that variant is not compared.
+for variant in g1125 compact; do
+  if [ -d "$a/$variant" ] && [ ! -d "$b/$variant" ] || [ ! -d "$a/$variant" ] && [ -d "$b/$variant" ]; then
+    echo "only one build holds $variant, it is not compared"
+    continue
+  elif [ ! -d "$a/$variant" ]; then
+    echo "no $variant build in either folder, it is not compared"
+    continue
+  fi
   for stage in 1_synth 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 3_2_place_gp 3_3_resized 3_4_detail \
                3_5_scan 4_1_cts 4_2_cts_repaired 5_1_grt 5_2_route 5_3_eco 6_final; do
-    compare "g1125/$stage.odb" "$a/g1125/flow/$stage.odb" "$b/g1125/flow/$stage.odb"
+    compare "$variant/$stage.odb" "$a/$variant/flow/$stage.odb" "$b/$variant/flow/$stage.odb"
   done
   for file in 5_1_grt.guide 6_final.v; do
-    compare "g1125/$file" "$a/g1125/flow/$file" "$b/g1125/flow/$file"
+    compare "$variant/$file" "$a/$variant/flow/$file" "$b/$variant/flow/$file"
   done
   for side in a b; do
     folder=$a
     [ "$side" = b ] && folder=$b
     rm -f "$scratch/${side}_synth.v"
-    [ -f "$folder/g1125/flow/1_synth.v" ] && grep -v '(\* src = ' "$folder/g1125/flow/1_synth.v" > "$scratch/${side}_synth.v"
+    [ -f "$folder/$variant/flow/1_synth.v" ] && grep -v '(\* src = ' "$folder/$variant/flow/1_synth.v" > "$scratch/${side}_synth.v"
   done
-  compare "g1125/1_synth.v (source paths out)" "$scratch/a_synth.v" "$scratch/b_synth.v"
+  compare "$variant/1_synth.v (source paths out)" "$scratch/a_synth.v" "$scratch/b_synth.v"
   for file in 6_final.spef 6_final.gds; do
     rm -f "$scratch/a_$file" "$scratch/b_$file"
-    undated "$a/g1125/flow/$file" "$scratch/a_$file"
-    undated "$b/g1125/flow/$file" "$scratch/b_$file"
-    compare "g1125/$file (dates out)" "$scratch/a_$file" "$scratch/b_$file"
+    undated "$a/$variant/flow/$file" "$scratch/a_$file"
+    undated "$b/$variant/flow/$file" "$scratch/b_$file"
+    compare "$variant/$file (dates out)" "$scratch/a_$file" "$scratch/b_$file"
   done
-  for file in $( (cd "$a/g1125/views" 2>/dev/null && find . -type f; cd "$b/g1125/views" 2>/dev/null && find . -type f) | sort -u); do
+  for file in $( (cd "$a/$variant/views" 2>/dev/null && find . -type f; cd "$b/$variant/views" 2>/dev/null && find . -type f) | sort -u); do
     case "$file" in
       *.gds|*.spef)
         name=$(basename "$file")
         rm -f "$scratch/a_$name" "$scratch/b_$name"
-        undated "$a/g1125/views/$file" "$scratch/a_$name"
-        undated "$b/g1125/views/$file" "$scratch/b_$name"
-        compare "g1125/views/${file#./} (dates out)" "$scratch/a_$name" "$scratch/b_$name" ;;
+        undated "$a/$variant/views/$file" "$scratch/a_$name"
+        undated "$b/$variant/views/$file" "$scratch/b_$name"
+        compare "$variant/views/${file#./} (dates out)" "$scratch/a_$name" "$scratch/b_$name" ;;
       *)
-        compare "g1125/views/${file#./}" "$a/g1125/views/$file" "$b/g1125/views/$file" ;;
+        compare "$variant/views/${file#./}" "$a/$variant/views/$file" "$b/$variant/views/$file" ;;
     esac
   done
-else
-  echo "no 1.125 GHz grade build in either folder, release 1.2 not compared"
-fi
+done
 
 echo "$equal equal, $differ differ or missing"
 [ "$differ" -eq 0 ]
