@@ -540,16 +540,17 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative carries 35 groups of 13 spare cells for metal-only ECOs
-(run r25, floorplan stage). An ECO may use:
+(run r26, floorplan stage). An ECO may use:
 
 - The gates ``NAND2x1``, ``NOR2x1``, ``INVx1`` (two of each), ``BUFx2``,
   ``AOI21x1``, ``OAI21x1`` and ``AO22x1`` (as a two-input mux), whose
   inputs are tied low to the group's ``TIELOx1`` and whose outputs are
   open.
-- The two ``SDFHx1`` flops of each group, which are clocked from the tree
-  and stitched into the scan chains, with D tied low. They have no reset,
-  so a reset is gated into D from spare gates. A flop that an ECO uses
-  stays in its chain.
+- The two ``SDFHx1`` flops of each group, which are clocked from the gated
+  clock of the nearest clock gate and stitched into the scan chains, with
+  D tied low. They have no reset, so a reset is gated into D from spare
+  gates. A flop that an ECO uses stays in its chain, and its clock pin can
+  move in metal to the gated clock of the stage it joins.
 
 The cells are named ``spare_gNN_`` with their tag (``spare_g07_nand2_1``,
 ``spare_g07_sdfh_2``). The floorplan stage lists each group's position and

@@ -794,11 +794,28 @@ pin script placed them in run r24.
 Power grid
 ~~~~~~~~~~
 
-The grid is release 1.0.1's, unchanged: M1 and M2 rails, M9 straps 1.6 um
-wide at a pitch of 10.8 um for each net, joined to the rails and to the
-macros' M4 pins by one-cut via stacks, and M8 straps over the macros only.
-On the narrower die there are 17 VSS straps, centred at x = 4.66 um +
-n x 10.8 um, and 16 VDD straps at x = 10.06 um + n x 10.8 um (run r24).
+The grid keeps release 1.0.1's structure: M1 and M2 rails, M9 straps
+1.6 um wide that are also the supply pins, one-cut via stacks from the
+rails to M9, stacks of up to four cuts from the macros' M4 pins, and M8
+straps over the macros only. The M9 pitch is set from the macro row. The
+channels between facing pin edges repeat every 47.52 um (two macros and a
+channel), which is eight half pitches of 5.94 um, so with M9 straps every
+2.97 um, VDD and VSS alternating, every channel gets both nets at the same
+places:
+
+- VSS 0.2 um and VDD 3.17 um in from the west row end of each channel, then
+  alternating every 2.97 um;
+- no rail runs more than 4.2 um to a strap of its net, in a channel or in
+  the 7.02 um west margin (VSS at 4.22 um, VDD at 7.19 um);
+- the macro grid's M8 keeps release 1.0.1's pitch of 10.8 um, because M8
+  straps at 2.97 um stood in the way of the SRAMs' M4-to-M9 stacks and left
+  three SRAMs without VDD.
+
+At release 1.0.1's pitch of 10.8 um the three channels fell at different
+places against the straps. The west row ends of the obs channel lay 9.3 um
+from the nearest VSS strap and the east row ends of the mask channel
+9.7 um, and the worst drop of every trial sat at one of those row ends
+(runs r24 and r25).
 
 The static drop is limited to 3% per rail, with the SRAMs at 2.5 mW
 (256x128) and 1.5 mW (256x64) and the logic's power from the sustained
@@ -808,9 +825,42 @@ Each instance takes the power of the instance of the same name in release
 1.1's sign-off workload, or the mean of its cell type there for new
 buffers, the SRAMs get their specified power on top, and every M9 strap is
 a source. On release 1.1's final database the estimate reads 2.33% on VDD
-and 2.72% on VSS, equal to that release's sign-off. On the chosen
-arrangement's tree it reads 1.99% and 2.25% (run r24). The sign-off of run
-r25 measures the drop.
+and 2.72% on VSS, equal to that release's sign-off. Note that the
+derivative's tree buffers take the power of release 1.1's buffers of the
+same name, which drive other loads, so the estimate is a guide for
+comparing grids and trees, not a figure of record.
+
+.. list-table:: Drop estimates at the tree stage
+   :header-rows: 1
+
+   * - Build
+     - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - trial B (run r24)
+     - 10.8 um
+     - 1.99%
+     - 2.25%
+     - VSS: a tree buffer at the east row end of the mask channel
+   * - first full build, spare flops on the root net (run r25)
+     - 10.8 um
+     - 2.59%
+     - 3.50%
+     - VSS: the second tree's buffers at the east row end of the mask
+       channel
+   * - spare flops on gated clocks (run r25)
+     - 10.8 um
+     - 2.00%
+     - 3.30%
+     - VSS: two SRAM clock buffers at the west row end of the obs channel
+   * - channel grid (run r26)
+     - 5.94 um
+     - 1.38%
+     - 1.18%
+     - VDD: the west row end of the obs channel
+
+The sign-off of run r26 measures the drop.
 
 Spare cells
 ~~~~~~~~~~~
@@ -856,11 +906,23 @@ group's position and rows to ``spare_cells.txt`` among its reports.
 - The combinational spares and the tie cells are dont_touch, so that repair
   and buffering leave them alone. Every input of a spare gate is tied low,
   and its output has no net.
-- The spare flops are clocked from ``core_clk``'s root net, so the tree
-  builder takes them as sinks, and they are not dont_touch, because the
-  tree builder stops on a dont_touch sink. D and SI are tied low at
-  insertion and SE is on ``scan_en``. SDFH has no reset, so an ECO that
-  needs one gates it into D from spare gates.
+- The spare flops are inserted on ``core_clk``'s root net. Once the chains
+  are stitched, each one moves to the gated clock of the nearest clock gate
+  (``flow/scripts/spare_clocks.tcl``), which the tree stage then clones
+  with its other flops like any gate, so that every register of the block
+  stays behind a clock gate. Left on the root net, the 70 spare flops made
+  the tree builder build a second tree for them, with the clock gates on a
+  tree of their own, and the two trees' buffers stood together at a row end
+  of the mask channel (run r25). The spare flops are not dont_touch,
+  because the tree builder stops on a dont_touch sink. D and SI are tied
+  low at insertion and SE is on ``scan_en``. SDFH has no reset, so an ECO
+  that needs one gates it into D from spare gates.
+- A spare flop holds when its clock gate is off, as the flops of that gate
+  do. An ECO flop in another stage moves its clock pin to that stage's
+  gated clock in metal, or takes the stage's enable into D through a hold
+  mux built from the group's AO22 and an inverter (QN fed back, since SDFH
+  has only QN). The tie cells are not ECO resources, so 420 of the 455
+  spares (0.98% of the synthesized cells) can be used.
 - Scan stitching, which is frozen, takes the spare flops into the eight
   chains like every other flop. They shift with their chains, so scan
   loads and observes them, and each one's QN drives only the next flop's

@@ -20,6 +20,22 @@ export MACRO_CHANNEL = 14
 export MACRO_WEST_MARGIN = 7.02
 FLOORPLAN_EXTRA_SETTINGS += MACRO_ARRANGEMENT MACRO_WEST_MARGIN
 
+# POWER GRID
+# Release 1.0.1's grid with the M9 straps at their own pitch and offset,
+# taken from the macro row. The channels between facing pin edges repeat
+# every 47.52 um (two macros and a channel), eight half pitches of 5.94 um,
+# so every channel gets straps at the same places: VSS 0.2 um and VDD
+# 3.17 um in from its west row end, then alternating every 2.97 um, and no
+# rail runs more than 4.2 um to a strap of its net. At release 1.0.1's
+# pitch of 10.8 um the channels fell at different places against the
+# straps, and the west row ends of the obs channel were 9.3 um from the
+# nearest VSS strap, where the first full build's drop estimate read 3.30%
+# (run r25). The macro grid's M8 keeps the release pitch.
+PDN_SCRIPT = flow/scripts/pdn_compact.tcl
+export PDN_M9_PITCH = 5.94
+export PDN_M9_OFFSET = 2.06
+FLOORPLAN_EXTRA_SETTINGS += PDN_M9_PITCH PDN_M9_OFFSET
+
 # SPARE CELLS
 # Groups of the standard mix, placed and fixed after the grid and before
 # the taps and global placement. SPARE_SHARE is the share of the placed
@@ -49,11 +65,12 @@ export RELEASE_PIN_FILE = views/phlox_sed.pins
 FLOORPLAN_EXTRA_FILES += $(RELEASE_PIN_FILE)
 FLOORPLAN_EXTRA_SETTINGS += RELEASE_PIN_FILE
 
-# SCAN PINS
+# SCAN PINS AND SPARE FLOP CLOCKS
 # After stitching, every scan pin goes to its place in the derivative's pin
-# file, which the pin script writes with the release order.
+# file, which the pin script writes with the release order, and every spare
+# flop moves from the root net to the gated clock of the nearest clock gate.
 export SCAN_PIN_FILE = build/flow/reports/scan_pins.txt
-DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
+DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl flow/scripts/spare_clocks.tcl
 DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
 DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
 
