@@ -538,3 +538,118 @@ are in the runs table and in the README.
      - The limits hold die width to 184.99 to 185.01 um and height to
        123.29 to 123.31 um.
      - ``goals`` group of the derivative's sign-off (run r25)
+   * - C6
+     - The rows of the 7.02 um west margin above the band were said to
+       have no VDD strap: at the release pitch the first full VDD strap
+       (9.26 to 10.86 um) stands over the first macro, and M8 cannot join
+       the rails.
+     - serious (as found)
+     - Not a fault at the release pitch: pdngen draws a VDD strap piece at
+       x 2.32 to 2.72 um over the margin, which its rails reach through 111
+       stacks in y 40 to 100 um alone, and ``check_power_grid`` passes with
+       every cell placed. The channel grid puts VSS at 4.22 um and VDD at
+       7.19 um over the margin rows.
+     - ``check_power_grid`` in the place and place-detail stages; the
+       drop of run r26's sign-off
+   * - C7
+     - The strap offsets were not derived from the channels. Each channel
+       has 11.9 um of rows, and at a 10.8 um pitch the west row ends of the
+       obs channel were 9.28 um from their VSS strap and the east row ends
+       of the mask channel 9.66 um. Every trial's worst drop lay at such a
+       row end.
+     - serious
+     - M9 at 5.94 um, eight half pitches to the 47.52 um channel period,
+       puts both nets at the same places in every channel, no rail further
+       than 4.2 um from its strap (specification, Power grid).
+     - Drop estimates of runs r25 and r26 (3.30% to 1.18% VSS at the tree
+       stage) and the ``ir`` group of run r26's sign-off
+   * - C8
+     - The 70 spare flops on the root net are sinks at the level of the
+       clock gates, so they arrive about 30 ps before the gated flops, and
+       the trial skew of 55 ps left them out.
+     - moderate
+     - The spare flops move to the gated clock of the nearest clock gate
+       after stitching, so they arrive with gated flops. On the root they
+       also made the tree builder build a second tree (run r25).
+     - ``make clock-report`` at SS and FF on run r26's final database,
+       which counts every flop, the spares among them
+   * - C9
+     - The leaf delay buffers go in after the tree stage's setup and hold
+       repair, and no timing was reported after them. A path from an
+       undelayed leaf into a twice-delayed one could lose about 20 ps of
+       hold at FF.
+     - moderate
+     - The route stage repairs setup and hold again at global route
+       before detailed routing, on the balanced tree, and stops unless
+       both are within 20 ps of zero.
+     - The route stage's figures and the ``slack`` group of run r26's
+       sign-off, and ``make port-hold``
+   * - C10
+     - The port hold check was read as failing only below half the skew
+       plus 6 ps.
+     - moderate (as found)
+     - Not a fault: ``port_hold.tcl`` fails when a port path's hold slack
+       is below the specification's figure (38 ps at SS, 32 ps at FF), and
+       also when half the skew plus 6 ps exceeds that figure, so it holds
+       the larger of the two.
+     - ``make port-hold`` in ``make compact-checks`` (run r26)
+   * - C11
+     - The drop estimate gives the derivative's tree buffers the power of
+       release 1.1's buffers of the same name, and its calibration on
+       release 1.1 reuses that release's own powers.
+     - moderate
+     - The estimate is used only to compare grids and trees. The sign-off
+       of run r26 gives the drop of record, and its difference from the
+       estimate is recorded.
+     - Run record r26
+   * - C12
+     - The project's limits do not lock the insertion, skew, port hold or
+       spare targets, and ``rst_n`` and the scan ports' budgets are in the
+       project's configuration only.
+     - moderate
+     - The limits are the locked file's. The derivative's configuration
+       carries release 1.0.1's budgets for ``rst_n`` and the scan ports in
+       both modes, and the own checks (clock report, port hold, spare
+       check) fail on the other targets.
+     - ``sdc`` and ``constrained`` groups, ``make compact-checks``
+       (run r26)
+   * - C13
+     - How an ECO uses a spare flop that is clocked in every cycle was not
+       said, while the pipeline holds through stalls behind its gates.
+     - moderate
+     - The spare flops now take a gated clock. The specification states
+       that an ECO flop moves its clock pin to the gated clock of its stage
+       in metal, or takes the stage's enable into D through a hold mux of
+       spare gates.
+     - None run: no ECO has used the spares yet
+   * - C14
+     - The specification gave the placed utilization and the clock and
+       port margins of the final build as figures still to come, and the
+       68% check was not said to apply at the floorplan.
+     - moderate
+     - The figures of run r26 are filled in, and the floorplan check's
+       68 +- 1% is stated as the floorplan's.
+     - Run r26
+   * - C15
+     - Of the 455 spares, the 35 tie cells are not ECO resources, so 420
+       (0.98% of the synthesized cells) can be used.
+     - minor
+     - Stated in the specification. The plan asked for about 1%.
+     - ``check_spares.tcl`` counts by cell
+   * - C16
+     - ``scan_out[7]``'s scaled position, x 168.35 um, lies under the
+       peak-list macro's span (166.07 to 182.79 um), so its port buffer
+       cannot stand beside the pin.
+     - minor
+     - Left as it is. The pin stays on the south edge below the macro's
+       2.16 um margin, and its buffer is legalized to the nearest free
+       site, a few um away. Scan shift runs at 10 ns.
+     - ``make scan-sim`` through every chain and the ``routing`` group of
+       run r26
+   * - C17
+     - Trial A ran at eight threads and trials B and C at four, so the
+       arrangements' placed timing mixes in the thread count.
+     - minor
+     - The chosen arrangement was built at eight threads in runs r25 and
+       r26 (+91.2 ps placed, against B's +66.1 ps at four).
+     - Runs r25 and r26

@@ -96,12 +96,22 @@ export ECO_HOLD_MARGIN ?= 10
 ECO_SETTINGS := ECO_HOLD_MARGIN PORT_HOLD_MARGIN SLEW_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
+# A settings file may name a script that reroutes the nets at the router's
+# last markers when the ECO route leaves some (ECO_DRC_SCRIPT). It runs only
+# if eco.tcl fails, and must itself fail unless that failure was the
+# markers alone and the block ends clean. The releases name none, so their
+# ECO stage fails on any marker and their stage key is as before.
+ECO_DRC_SCRIPT ?=
+ECO_DRC_SETTINGS ?=
+
 eco: route
-	@$(STAGE) eco "$(BUILD)/stamps/route $(COMMON) $(SCRIPTS)/eco.tcl $(SDC_FILE)" "$(ECO_SETTINGS)" \
-	  $(OPENROAD) $(SCRIPTS)/eco.tcl
+	@$(STAGE) eco "$(BUILD)/stamps/route $(COMMON) $(SCRIPTS)/eco.tcl $(SDC_FILE) $(ECO_DRC_SCRIPT)" \
+	  "$(ECO_SETTINGS) $(ECO_DRC_SETTINGS)" \
+	  $(MAKE) --no-print-directory do-eco
 
 do-eco:
-	$(OPENROAD) $(SCRIPTS)/eco.tcl
+	rm -f $(BUILD)/5_3_eco.odb $(BUILD)/reports/eco_figures.txt $(BUILD)/reports/5_3_eco_drc.rpt
+	$(OPENROAD) $(SCRIPTS)/eco.tcl $(if $(ECO_DRC_SCRIPT),|| $(OPENROAD) $(ECO_DRC_SCRIPT))
 
 # FINISHING
 # Fill, extraction, final timing at SS and FF, and the GDS.

@@ -59,6 +59,12 @@ export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_ROUNDS = 4
 CTS_EXTRA_SETTINGS = CLOCK_BALANCE_SKEW CLOCK_BALANCE_STEP CLOCK_BALANCE_BUFFER CLOCK_BALANCE_ROUNDS
 
+# ECO ROUTE
+# The ECO stage's router stopped at its 20 iterations with three end-of-line
+# keep-outs on M2 around one sorter net (run r26). The block is then routed
+# again on the ECO's placement.
+ECO_DRC_SCRIPT = flow/scripts/eco_drc.tcl
+
 # PINS
 PIN_SCRIPT = flow/scripts/pins_compact.tcl
 export RELEASE_PIN_FILE = views/phlox_sed.pins

@@ -273,6 +273,7 @@ signoff run signoff/phlox_sed_1125.toml --release  # release 1.2
 | `views/` | hand-off views: LEF abstract, late and early Liberty models at SS, TT and FF, SDC of each mode at each corner, pin order, port timing of the models |
 | `eco/` | release 1.1: the RTL and testbench patches, the patched design for the bench, the ECO's plan of registers, and release 1.1's timing views |
 | `grade_1125/` | release 1.2: the design file of the 1.125 GHz grade and its timing views |
+| `compact/` | release 1.3: the design file of the compact derivative and its hand-off views (LEF, pin order, Liberty, SDC, port timing) |
 
 ## Tools
 
@@ -280,8 +281,8 @@ The project needs the tools of the `chip` machine image: OpenROAD and
 OpenROAD-flow-scripts (in `$FLOW_HOME`, with its ASAP7 platform), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3,
 and the `signoff` command, which is the project's sign-off. Only a run of
-`signoff run signoff/phlox_sed.toml` that ends in SIGNOFF PASS signs the
-block off.
+`signoff run signoff/NAME.toml` that ends in SIGNOFF PASS signs a release
+off (`phlox_sed`, `phlox_sed_eco1`, `phlox_sed_1125`, `phlox_sed_compact`).
 
 ## Building
 
@@ -309,8 +310,14 @@ make grade-place     # release 1.2: the grade through global placement, in build
 make grade-final     # release 1.2: the grade to GDS
 make grade-views     # release 1.2: hand-off views and port timing in build/g1125/views
 make grade-checks    # release 1.2: the own checks on the grade's final database
+make compact-place-detail # release 1.3: the derivative through scan stitching, in build/compact
+make compact-final   # release 1.3: the derivative to GDS
+make compact-views   # release 1.3: hand-off views and port timing in build/compact/views
+make compact-checks  # release 1.3: the own checks, the spare cells and the pin order among them
 make port-hold       # hold slack of the port paths against the specification's margins
-make signoff         # everything to GDS for the three releases, then signoff and the own checks
+make check-spares    # spare cells of a database against the floorplan that placed them
+make check-pin-order # a built pin file against release 1.0.1's
+make signoff         # everything to GDS for the four releases, then signoff and the own checks
 ```
 
 Each stage keeps a hash of its inputs and restarts only when they change.
