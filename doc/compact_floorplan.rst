@@ -270,7 +270,7 @@ delay buffers. Each part answers a finding of the trials:
 
 The trials were not routed, the sign-off ran only in early mode on B, and
 B and C ran at four threads, not at the pinned count of eight, so the build
-of the chosen floorplan (run r25) gives the figures of record. Its spare
+of the chosen floorplan (run r26) gives the figures of record. Its spare
 cells were in no trial, and its delay buffers only in the trial on B's
 tree.
 

@@ -496,7 +496,7 @@ are in the runs table and in the README.
      - The margin is the larger of the specification's 38 ps at SS and
        32 ps at FF and the derived one (specification, Compact derivative).
      - ``make port-hold`` at SS and FF on the derivative's final database,
-       in ``make compact-checks`` (run r25)
+       in ``make compact-checks`` (run r26)
    * - C2
      - With 84 um macros in a 119 um core the free height at any x is
        35 um whether a pair stands north or south. With the mask pair on
@@ -520,7 +520,7 @@ are in the runs table and in the README.
        free rows.
      - ``check_floorplan.tcl`` (west margin, pin sides) and
        ``check_pin_order.py`` (order and spacing) in ``make compact-checks``;
-       the global route overflow at the west edge (runs r24 and r25)
+       the global route overflow at the west edge (runs r24 and r26)
    * - C4
      - CI took 21 minutes here beside a clean build, the grade's steps
        about 6 of them, and the derivative through global placement and
@@ -537,7 +537,7 @@ are in the runs table and in the README.
      - minor
      - The limits hold die width to 184.99 to 185.01 um and height to
        123.29 to 123.31 um.
-     - ``goals`` group of the derivative's sign-off (run r25)
+     - ``goals`` group of the derivative's sign-off (run r26)
    * - C6
      - The rows of the 7.02 um west margin above the band were said to
        have no VDD strap: at the release pitch the first full VDD strap

@@ -510,7 +510,7 @@ Clock of the derivative
 
 The derivative has its own tree, with delay buffers ahead of its early
 leaves, so the SoC must balance the FFT engine and the fabric bridge to the
-derivative's own arrival (run r25):
+derivative's own arrival (run r26):
 
 .. list-table::
    :header-rows: 1

@@ -714,7 +714,7 @@ At the floorplan the synthesized cells take 5,507.6 um2 (LEF outlines) and
 the seven macros 9,129.1 um2, 68.21% of the core against 54% in release
 1.0.1 (run r24). The floorplan check holds the derivative to 68 +- 1% and
 an aspect of 1.52 +- 0.02. After placement and scan stitching, with the
-spare cells, the cells and macros take 0.0% of the core (run r25).
+spare cells, the cells and macros take 0.0% of the core (run r26).
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -894,7 +894,7 @@ The groups stand on a lattice of 7 x 5 cells of 25.80 x 23.76 um over the
 core, one group at the centroid of each cell's rows, spread evenly over the
 rows. There are 35 groups, 455 cells, 1.07% of the 42,719 synthesized
 cells, and the largest distance from any row position to a group is
-16.41 um against the target of 20 um (run r25, floorplan stage).
+16.41 um against the target of 20 um (run r26, floorplan stage).
 
 The floorplan stage places the groups and fixes them after the grid and
 before the taps. Tapcell does not work around fixed cells, so the stage
@@ -937,7 +937,7 @@ Equivalence proves the final netlist against the synthesized one, with
 the scan ports taken as inserted at layout and ``scan_en`` held at 0, as
 for the releases. The spares add registers and gates that drive no output.
 LVS traces metal to every pin, so the spare pins that have no net are
-simply unconnected. The sign-off of run r25 checks both treatments.
+simply unconnected. The sign-off of run r26 checks both treatments.
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,7 +967,7 @@ of section Port hold margin (38 ps at SS, 32 ps at FF) and half the
 derivative's own skew plus 6 ps (design review C1), on top of the 8 ps hold
 uncertainty. On the trial the delay buffers left 55.0 ps and 47.6 ps of
 skew, which give 33.5 ps and 29.8 ps, so the figures of section Port hold
-margin bind (run r24). In run r25 the tree has 0.0 ps of skew at SS and
+margin bind (run r24). In run r26 the tree has 0.0 ps of skew at SS and
 0.0 ps at FF, which give 0.0 ps and 0.0 ps, and the derivative's margins
 are 0.0 ps at SS and 0.0 ps at FF. ``make port-hold`` fails if a margin
 lies below half the measured skew plus 6 ps.
