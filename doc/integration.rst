@@ -500,10 +500,10 @@ edge and do not move with the chains. ``make compact-checks`` runs
 file differs from ``views/phlox_sed.pins`` in ports, directions, edges,
 layers or order, or in the spacing on the west and east edges.
 
-The supplies are M9 straps as in release 1.0.1, 1.6 um wide at the same
-pitch. ``VSS`` straps are centred at x = 4.66 um + n x 10.8 um (n = 0 to
-16) and ``VDD`` straps at x = 10.06 um + n x 10.8 um (n = 0 to 15), and the
-layers are used as in section Layers.
+The supplies are M9 straps 1.6 um wide, as in release 1.0.1, but every
+2.97 um, ``VSS`` and ``VDD`` alternating: ``VSS`` centred at x = 4.22 um +
+n x 5.94 um and ``VDD`` at x = 7.19 um + n x 5.94 um. The layers are used
+as in section Layers.
 
 Clock of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,17 +520,17 @@ derivative's own arrival (run r26):
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 0.0 ps
+     - 250.9 ps
      - not reported
-     - 0.0 ps
+     - 155.9 ps
    * - Skew over all sinks (limit 80 ps)
-     - 0.0 ps
+     - 64.2 ps
      - not reported
-     - 0.0 ps
+     - 38.9 ps
    * - Mean arrival at the registers
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - 215.3 ps
+     - 162.6 ps
+     - 133.9 ps
 
 The port budgets are release 1.1's and count from this mean arrival. The
 hold margins at the ports are given in the Phlox-SED specification, section

@@ -714,7 +714,7 @@ At the floorplan the synthesized cells take 5,507.6 um2 (LEF outlines) and
 the seven macros 9,129.1 um2, 68.21% of the core against 54% in release
 1.0.1 (run r24). The floorplan check holds the derivative to 68 +- 1% and
 an aspect of 1.52 +- 0.02. After placement and scan stitching, with the
-spare cells, the cells and macros take 0.0% of the core (run r26).
+spare cells, the cells and macros take 72.8% of the core (run r26).
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -937,7 +937,13 @@ Equivalence proves the final netlist against the synthesized one, with
 the scan ports taken as inserted at layout and ``scan_en`` held at 0, as
 for the releases. The spares add registers and gates that drive no output.
 LVS traces metal to every pin, so the spare pins that have no net are
-simply unconnected. The sign-off of run r26 checks both treatments.
+simply unconnected. In run r26 LVS passed. The equivalence check left the
+next state of 23 spare flops undecided: on the gated clock they hold their
+own state and have no counterpart in the synthesized netlist. With
+``scan_en`` at 0 their QN reaches only scan inputs, which
+``check_spares.tcl`` checks, so no output depends on them, and the item
+stands in ``signoff/pending`` as a fault of the command. On the root clock
+net the same check passed (run r25's tree stage).
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -957,7 +963,11 @@ is within 55 ps or no leaf can take another buffer without passing the
 latest flop. An SRAM clock buffer that stands beside a delayed leaf buffer
 and shares its input is delayed with it. On the trial the script added 51
 buffers and brought the skew to 55.0 ps at SS and 47.6 ps at FF, with the
-latest flop unchanged at 282.2 ps (run r24).
+latest flop unchanged at 282.2 ps (run r24). In run r26 it added 74 buffers
+in two rounds (54.1 ps at SS and 44.5 ps at FF at the tree stage). Routing
+moved the final figures to an insertion delay of 250.9 ps and a skew of
+64.2 ps at SS, and 155.9 ps and 38.9 ps at FF, with the mean arrival at the
+registers 215.3, 162.6 and 133.9 ps at SS, TT and FF (run r26).
 
 Port hold margin of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,7 +977,9 @@ of section Port hold margin (38 ps at SS, 32 ps at FF) and half the
 derivative's own skew plus 6 ps (design review C1), on top of the 8 ps hold
 uncertainty. On the trial the delay buffers left 55.0 ps and 47.6 ps of
 skew, which give 33.5 ps and 29.8 ps, so the figures of section Port hold
-margin bind (run r24). In run r26 the tree has 0.0 ps of skew at SS and
-0.0 ps at FF, which give 0.0 ps and 0.0 ps, and the derivative's margins
-are 0.0 ps at SS and 0.0 ps at FF. ``make port-hold`` fails if a margin
-lies below half the measured skew plus 6 ps.
+margin bind (run r24). In run r26 the final tree has 64.2 ps of skew at SS
+and 38.9 ps at FF, which give 38.1 ps and 25.5 ps. The derivative's margins
+are therefore 39 ps at SS, above the specification's 38 ps, and 32 ps at
+FF. ``make port-hold`` fails if a port path's hold slack lies below the
+margin, or if the margin lies below half the measured skew plus 6 ps. Run
+r26 left 84.0 ps at SS and 39.3 ps at FF on the worst port paths.

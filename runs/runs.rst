@@ -276,6 +276,28 @@ compared with it.
      - not run
      - A 41,632 placed (taps and endcaps 3,928 more), B 41,652
      - A 6,032.4, B 6,032.7
+   * - r25
+     - 9e79b06 with the release 1.1 patch
+     - release 1.3: first full build, spare flops on the root net;
+       detailed route, stopped in the ECO stage on the drop estimate
+     - +1.2 (global route)
+     - 0
+     - +8.0 (FF, global route)
+     - 0
+     - 0 (route stage)
+     - not recorded
+     - not recorded
+   * - r26
+     - 9e79b06 with the release 1.1 patch
+     - release 1.3: GDS and sign-off (SIGNOFF FAIL on equivalence alone, a
+       row in ``signoff/pending``)
+     - +23.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 45,510 placed
+     - 6,371.6
 
 Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's

@@ -7,8 +7,10 @@ averaged observation against the averaged reference and a per-bin mask,
 keeps the largest local peaks above the mask, tags them as harmonics or
 images of up to four carriers, and sends one report per peak on a third
 AXI4-Stream port. It is one flat ASAP7 block, `phlox_sed`, with seven SRAM
-macros, for 1.0625 GHz (941 ps) at SS, and in a second speed grade,
-`phlox_sed_1125`, for 1.125 GHz (888 ps) at SS on the same outline and pins.
+macros, for 1.0625 GHz (941 ps) at SS, in a second speed grade,
+`phlox_sed_1125`, for 1.125 GHz (888 ps) at SS on the same outline and pins,
+and in a compact derivative, `phlox_sed_compact`, at 941 ps in 80% of the
+area.
 
 ![Final block](runs/r19_units.png)
 
@@ -17,21 +19,27 @@ a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: release 1.2, the 1.125 GHz grade, signed off at commit c97e790
-(runs r22 and r23); release 1.1 stays signed off at commit aa2f0d1 (run
-r20) and release 1.0.1 at commit e892f3f (run r18).** Release 1.2 is
-release 1.1's function laid out again for 888 ps on release 1.0.1's die and
-pins (section Release 1.2). Run r23 cloned the repository and ran `make
+**Status: release 1.3, the compact derivative, is built to GDS and is not
+signed off.** Its sign-off (run r26) passed every group but equivalence,
+which left the next state of 23 spare flops undecided. That item stands in
+`signoff/pending` as a fault of the command, with the project's spare-cell
+check standing in, so the verdict is not SIGNOFF PASS (section Release 1.3).
+Every own check of the derivative passed. A build of the release commit
+from an empty build folder and `signoff run --release` were not run for
+release 1.3.
+
+Release 1.2, the 1.125 GHz grade, stays signed off at commit c97e790 (runs
+r22 and r23), release 1.1 at commit aa2f0d1 (run r20) and release 1.0.1 at
+commit e892f3f (run r18). Run r23 cloned the repository and ran `make
 signoff` from an empty build folder at eight threads: it rebuilt release
 1.0.1 and release 1.1 equal to run r20's clean build of aa2f0d1, built the
 grade, and gave SIGNOFF PASS for `signoff/phlox_sed.toml`,
 `signoff/phlox_sed_eco1.toml` and `signoff/phlox_sed_1125.toml`, with the
-project's own checks passing on all three databases. Every database, GDS,
-SPEF and view of that build equals the working build. `signoff run
-signoff/phlox_sed_1125.toml --release` then passed, with `signoff/pending`
-empty. Commits after c97e790 change only documents and run records.
-Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a
-functional ECO on release 1.0.1's routed database (section Release 1.1).
+project's own checks passing on all three databases. The derivative's work
+moved no stage key of the three releases (`make final`, `make eco-final`
+and `make grade-final` stay up to date in the working build). Release 1.1
+adds the sweep summary's `PEAKS_DROPPED` flag as a functional ECO on
+release 1.0.1's routed database (section Release 1.1).
 
 Release 1.0.1 has release 1.0's RTL, outline and targets. It changed how
 the block is built, so that a build of the release commit repeats exactly
@@ -50,33 +58,37 @@ Each figure names its release. Release 1.0.1's come from its release run
 r18 (commit e892f3f), release 1.1's from the ECO's sign-off in run r19,
 which run r20 repeated from a clean checkout, and release 1.2's (the
 1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
-452 and 479 ps) from its sign-off in run r22.
+452 and 479 ps) from its sign-off in run r22, and release 1.3's (the
+compact derivative, against its own limits: a die of 184.99 to 185.01 um by
+123.29 to 123.31 um and at most 22,811 um2, port hold margins of 39 and
+32 ps) from its sign-off in run r26 on the working build, which is not a
+release run.
 
-| Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Source |
-|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +26.4 ps at 888 ps | r18, r19, r22 |
-| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +27.8, +16.8, +9.5 ps | r18, r19, r22 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +86.6 ps at SS, +40.0 ps at FF (38 and 32 ps) | r18, r19, r22 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 252.0 / 59.9 ps at SS, 164.3 / 47.6 ps at FF | r18, r19, r22, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 220.8, 166.2, 137.2 ps | r18, r19, r22 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | r18, r19, r22, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | r18, r19, r22 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.73% VDD, 2.44% VSS | r18, r19, r22 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | r18, r19, r22 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in three draws of windows | r18, r19, r22 |
-| SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | r18, r19, r22, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | r18, r19, r22 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | r18, r19, r22 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 45,012 placed, 6,300 um2; 42,719 synthesized | r18, r19, r22 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 723 or 724 flops, every chain shifts clean; scan pins at release 1.0.1's positions | r18, r19, r22, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | r18, r19, r22 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r18, r19, r22 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | r17, r18, r20, r23, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | r18, r19, r22 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, `make views`, `make eco-views` |
-| ECO size | the plan's figures as maxima | | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | r18, r19, r22 |
+| Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
+|---|---|---|---|---|---|---|
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +26.4 ps at 888 ps | setup WNS +23.4 ps at SS | r18, r19, r22, r26 |
+| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +27.8, +16.8, +9.5 ps | +27.4, +15.1, +7.1 ps | r18, r19, r22, r26 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +86.6 ps at SS, +40.0 ps at FF (38 and 32 ps) | +84.0 ps at SS, +39.3 ps at FF (39 and 32 ps) | r18, r19, r22, r26 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 252.0 / 59.9 ps at SS, 164.3 / 47.6 ps at FF | 250.9 / 64.2 ps at SS, 155.9 / 38.9 ps at FF | r18, r19, r22, r26, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 220.8, 166.2, 137.2 ps | 215.3, 162.6, 133.9 ps | r18, r19, r22, r26 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 72.8% placed | r18, r19, r22, r26, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r18, r19, r22, r26 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.73% VDD, 2.44% VSS | 1.40% VDD, 1.10% VSS | r18, r19, r22, r26 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r18, r19, r22, r26 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in three draws of windows | none, in the default draw | r18, r19, r22, r26 |
+| SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | 20.5% | r18, r19, r22, r26, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r22, r26 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r18, r19, r22, r26 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 45,012 placed, 6,300 um2; 42,719 synthesized | 45,510 placed with 455 spare cells, 6,372 um2; 42,719 synthesized | r18, r19, r22, r26 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 723 or 724 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r18, r19, r22, r26, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, r26, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | passed (release 1.1's bench) | r18, r19, r22, r26 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r18, r19, r22, r26 |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | not shown: no build from an empty folder | r17, r18, r20, r23, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r18, r19, r22, r26 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, r26, `make views`, `make eco-views` |
+| ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r19 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 53.8 mW on release 1.1's workload run | r18, r19, r22, r26 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -247,16 +259,92 @@ Beyond them:
   1.1's, so the SoC balances its neighbours to the grade's own figure
   (integration notes, section Release 1.2).
 
+## Release 1.3: the compact derivative
+
+Release 1.3, `phlox_sed_compact`, is release 1.1's function, clock and port
+budgets laid out again in the slot of the next SoC floorplan, a die of
+185.00 x 123.30 um (22,810.5 um2), 80% of release 1.0.1's. It gives back
+5,742.5 um2 (20.1%). Its RTL, model and testbench are release 1.1's, and it
+keeps release 1.0.1's pin order, sides, layers and bus spacing on the new
+edges. It is the first release with spare cells for metal-only changes.
+The Phlox-SED specification, section Compact derivative, gives its
+targets, and the compact derivative floorplan plan compares the macro
+arrangements by trial placement (run r24).
+
+- `flow/config_compact.mk` is its settings file. It reads the release
+  settings and sets the outline, the arrangement, the grid pitch, the spare
+  cells, the tree's delay buffers and its own scripts, each through a
+  setting whose release value is the default, so that the releases' stage
+  keys do not move (`make eco-final` and `make grade-final` stay up to
+  date).
+- The six averager and mask SRAMs stand in release 1.0.1's row with 14.06
+  um channels, 7.02 um in from the west edge for the top of the spectrum
+  pin column, and the peak list at the south-east corner
+  (`macros_compact.tcl`). Pins follow the new edges (`pins_compact.tcl`).
+- The M9 straps are at 5.94 um, eight half pitches to the 47.52 um period
+  of the channels, so every channel gets both nets at the same places
+  (`pdn_compact.tcl`). At release 1.0.1's pitch the channels' row ends lay
+  up to 9.7 um from a strap of their net, and the drop estimate read 3.30%
+  on VSS there (run r25).
+- 35 groups of 13 spare cells (455 cells, 1.07% of the synthesized cells)
+  are placed and fixed before the taps, every row position within 16.41 um
+  of a group (`spare_cells.tcl`). Their flops take the gated clock of the
+  nearest clock gate after stitching (`spare_clocks.tcl`), and
+  `make check-spares` checks them on any later database.
+- Leaf buffers whose sinks arrive early get delay buffers once the tree is
+  built (`clock_balance.tcl`), which took the skew at SS from 82.5 to
+  about 55 ps.
+- When the ECO stage's router leaves markers, the block is routed again on
+  the ECO's placement (`eco_drc.tcl`).
+- `make compact-final`, `make compact-views` and `make compact-checks` run
+  in `build/compact`. `signoff/phlox_sed_compact.toml` includes the
+  derivative's locked limits and holds every view to `compact/views/`.
+
+The first full build (run r25) put the spare flops on the root clock net,
+where the tree builder built a second tree for them whose buffers stood
+with the main tree's at a row end of the mask channel, and the channels'
+row ends lay up to 9.7 um from a strap of their net. The drop estimate read
+3.50% on VSS, so the build was stopped before its ECO stage. Run r26 took
+the spare flops to gated clocks and the straps to the channel grid
+(estimate 1.18% on VSS), and its ECO stage's router left nine end-of-line
+markers, which routing the block again on the ECO's placement cleared. Run
+r26's sign-off passed every group in both modes but equivalence: setup
++23.4 ps at SS, hold +7.1 ps at FF, drop 1.40% on VDD and 1.10% on VSS, no
+router or DRC marker, LVS clean, the goals on die width, height and area
+met, and the gate-level bench, mutants and coverage of release 1.1's bench
+passing. Every own check passed (`make compact-checks`).
+
+Release 1.3's sign-off judged the same groups as release 1.0.1's, with the
+derivative's own limits and the goals on the slot. The limits of release
+1.0.1's checks, listed above, hold for it as well. Beyond them:
+
+- Equivalence: the next state of 23 of the 70 spare flops is undecided.
+  They hold their own state behind their clock gate and have no
+  counterpart in the synthesized netlist. With `scan_en` at 0 their QN
+  reaches only scan inputs, which `make check-spares` checks, so no output
+  depends on them. The item stands in `signoff/pending` as a fault of the
+  command. On the root clock net the same check passed (run r25's tree
+  stage), but the second tree came with it.
+- The ECO stage's second script was run by hand on the stage's own
+  database in run r26, and its stamp written with the stage's key. No
+  build of the derivative from an empty folder was made, so its
+  repeatability and the clean run of all four releases are not shown.
+- DRC: the default draw of windows only.
+- The drop estimate at the tree stage read 1.38% and 1.18% against the
+  sign-off's 1.40% and 1.10% (run r26).
+
 To rebuild any release from a clean checkout:
 
 ```
-make signoff                      # release 1.0.1, the ECO of release 1.1 and the grade, each signed off
+make signoff                      # all four releases, each signed off, with the own checks
 make final views                  # release 1.0.1 only: build/flow and build/views
 make eco-final eco-views          # release 1.1: build/eco/flow and build/eco/views
 make grade-final grade-views      # release 1.2: build/g1125/flow and build/g1125/views
-signoff run signoff/phlox_sed.toml --release       # release 1.0.1
-signoff run signoff/phlox_sed_eco1.toml --release  # release 1.1
-signoff run signoff/phlox_sed_1125.toml --release  # release 1.2
+make compact-final compact-views  # release 1.3: build/compact/flow and build/compact/views
+signoff run signoff/phlox_sed.toml --release          # release 1.0.1
+signoff run signoff/phlox_sed_eco1.toml --release     # release 1.1
+signoff run signoff/phlox_sed_1125.toml --release     # release 1.2
+signoff run signoff/phlox_sed_compact.toml --release  # release 1.3
 ```
 
 ## Layout of the repository
@@ -326,7 +414,12 @@ Each stage keeps a hash of its inputs and restarts only when they change.
 releases in run r23 (17 steps), with other runs beside it: about an hour
 for each flow (routing about 31 minutes, the ECO stage 18), 18 minutes for
 release 1.1's ECO, and the rest for the views, the three sign-off runs and
-the own checks.
+the own checks. It now runs release 1.0.1 with release 1.1, the grade and
+the derivative as three chains side by side, each at the pinned thread
+count, with the grade's and the derivative's output in
+`build/signoff/chains`. That was not timed from an empty folder; the
+derivative's flow alone takes about two hours, its ECO stage with the
+second routing about 70 minutes of it (run r26).
 Between the flow and
 the sign-off command it runs `make views`, because the sign-off command
 compares the committed views in `views/` with the built ones. Besides
@@ -364,39 +457,65 @@ cp build/views/phlox_sed.lef build/views/phlox_sed.pins build/views/phlox_sed_*.
 make ci
 ```
 
-It runs `signoff lock`, `signoff run --only
-lock,design,bench,coverage` on release 1.0.1 and `--only
-lock,design,bench,coverage,mutants`, after `make eco-src`, on release 1.1's
-patched design (`signoff/phlox_sed_eco1.toml`),
-the flow through detailed placement and scan stitching (which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), `signoff run --early` on the placed database,
-the floorplan and scan check (`flow/scripts/check_floorplan.tcl`), the scan
-shift simulation (`make scan-sim`) and the four-state reset simulation
-(`make xsim`). For release 1.2 it runs the grade's flow through global
-placement (`make grade-place`) and `signoff run --early` of the grade's
-configuration on that database, which judges the grade's constraints and
-taps. The grade's bench is release 1.1's, which the step before runs.
+It runs three chains side by side, each with its own log in `build/ci`:
 
-With the grade's steps CI took 22.7 minutes at three threads on this
-machine, with a clean build running beside it (commit d93faae, 11 passed);
-the grade's steps took about 6 of them and release 1.0.1's mutant run 2.
-CI therefore leaves release 1.0.1's mutants out. They are judged in every
-full sign-off, and release 1.1's mutants, on the same RTL with its patch,
-still run in CI. So trimmed, CI took 21 minutes on this machine from a
-fresh clone of commit e49be9f with an empty HOME (11 passed, 0 failed),
-again beside a clean build. The CI run of the commit before the grade took
-18 minutes here under the same load and 15 minutes on CI itself, so about
-18 minutes are expected there; that was not measured. The goals are left to the full sign-off, because the
-die-area goal needs a layout, and the testbench itself fails on a
-cycles-per-pair or latency miss. It
-ends with a line `N passed, N failed`. `.ci/run` calls it, with an empty
-HOME and no other environment than `PATH` and `FLOW_HOME`.
+- Releases 1.0.1 and 1.1: `signoff lock`, `signoff run --only
+  lock,design,bench,coverage` on release 1.0.1 and `--only
+  lock,design,bench,coverage,mutants` on release 1.1's patched design after
+  `make eco-src`, the flow through detailed placement and scan stitching
+  (which fails on an unconstrained endpoint, a constraint that matches
+  nothing, an illegal macro or an unconnected supply), `signoff run
+  --early` on the placed database, the floorplan and scan check
+  (`check_floorplan.tcl`), the scan shift simulation (`make scan-sim`) and
+  the four-state reset simulation (`make xsim`).
+- Release 1.2: the grade's flow through global placement and `signoff run
+  --early` of its configuration on that database.
+- Release 1.3: the derivative's flow through scan stitching with its
+  floorplan, pin and scan targets (`make compact-check-floorplan`),
+  `signoff run --early` of its configuration on the stitched database, and
+  the spare-cell check there.
+
+The grade's and the derivative's bench is release 1.1's, which the first
+chain runs. CI leaves to the full sign-off release 1.0.1's mutants (release
+1.1's, on the same RTL with its patch, run), the goals (the die-area goals
+need a layout), the derivative's pin-order check (it needs the views) and
+everything after placement. The testbench itself fails on a cycles-per-pair
+or latency miss. It ends with a line `N passed, N failed`. `.ci/run` calls
+it, with an empty HOME and no other environment than `PATH` and
+`FLOW_HOME`.
+
+CI took 18.5 minutes (1,112 s, 14 passed, 0 failed) on this machine from a
+fresh clone of commit 92208e6 with an empty HOME, at four threads for the
+releases' chain and three for each derivative's, with two flows running
+beside it. Its time on the release commit was not measured.
 
 ## Open items
 
-Nothing stands in `signoff/pending` or `tb/pending`. These points are
-known and left as they are:
+`signoff/pending` holds one row, `phlox_sed_compact:equiv:registers`
+(section Release 1.3); `tb/pending` is empty. These points are known and
+left as they are:
+
+- Release 1.3 is not signed off: the equivalence item above. A build with
+  the spare flops on the root clock net and the channel grid, which the
+  check passed on at the tree stage of run r25, was not made.
+- Release 1.3 has no build from an empty folder and no release run: the
+  four releases' `make signoff` from a clean checkout, the comparison of
+  the derivative's clean build with run r26, and `signoff run
+  signoff/phlox_sed_compact.toml --release` are still to be run. In run
+  r26 the ECO stage's second script (`eco_drc.tcl`) was run by hand on the
+  stage's own database and the stage's stamp written with its key.
+- Release 1.3: the ECO stage's router left nine end-of-line markers, and
+  `eco_drc.tcl` then routes the whole block again on the ECO's placement
+  (about 40 minutes), after rerouting only the nets around the markers
+  failed twice.
+- Release 1.3: the drop estimate (`ir_estimate.tcl`) gives the
+  derivative's tree buffers the power of release 1.1's buffers of the same
+  name. It read within 0.1% of the sign-off in run r26 but is not a figure
+  of record.
+- Release 1.3: `scan_out[7]`'s scaled position lies under the peak-list
+  macro's span, so its port buffer stands a few um away.
+- Release 1.3: of the 455 spares, 420 (the tie cells aside) are ECO
+  resources, 0.98% of the synthesized cells.
 
 - One mutant survives: the term `port_open & ~reset_q` stuck at 1 in
   `sed_axis_in` (`tready_steady`). It only reloads the port register's
