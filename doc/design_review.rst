@@ -560,7 +560,7 @@ are in the runs table and in the README.
      - serious
      - M9 at 5.94 um, eight half pitches to the 47.52 um channel period,
        puts both nets at the same places in every channel, no rail further
-       than 4.2 um from its strap (specification, Power grid).
+       than 4.2 um from its strap (specification, Compact derivative).
      - Drop estimates of runs r25 and r26 (3.30% to 1.18% VSS at the tree
        stage) and the ``ir`` group of run r26's sign-off
    * - C8
