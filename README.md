@@ -516,6 +516,11 @@ left as they are:
   macro's span, so its port buffer stands a few um away.
 - Release 1.3: of the 455 spares, 420 (the tie cells aside) are ECO
   resources, 0.98% of the synthesized cells.
+- Release 1.3: `macros_compact.tcl`, `pins_compact.tcl` and
+  `pdn_compact.tcl` repeat parts of `macros.tcl`, `pins.tcl` and `pdn.tcl`,
+  which are inputs of the releases' frozen floorplan stage and stay as they
+  are. `tests/ci.sh` and `tests/signoff.sh` share their step and count
+  code by copy.
 
 - One mutant survives: the term `port_open & ~reset_q` stuck at 1 in
   `sed_axis_in` (`tready_steady`). It only reloads the port register's
