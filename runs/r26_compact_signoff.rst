@@ -139,7 +139,13 @@ they have no counterpart in the synthesized netlist, so the check cannot
 show their next state. With ``scan_en`` at 0 their QN reaches only scan
 inputs, which ``check_spares.tcl`` checks, so no output depends on them.
 The row in ``signoff/pending`` names this as a fault of the command, with
-that check standing in.
+that check standing in. A second run with the row in place, and the
+figures compared with ``runs/signoff.csv``, ended:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN phlox_sed_compact (not signed off): 29 passed; open: equiv; not applicable: frozen, antenna, levels, faults
 
 What was not checked
 --------------------

@@ -23,7 +23,8 @@ The metal picture of each routed run stays with its run record.
 signed off.** Its sign-off (run r26) passed every group but equivalence,
 which left the next state of 23 spare flops undecided. That item stands in
 `signoff/pending` as a fault of the command, with the project's spare-cell
-check standing in, so the verdict is not SIGNOFF PASS (section Release 1.3).
+check standing in, so the verdict is SIGNOFF OPEN, not SIGNOFF PASS (section
+Release 1.3).
 Every own check of the derivative passed. A build of the release commit
 from an empty build folder and `signoff run --release` were not run for
 release 1.3.
@@ -484,10 +485,11 @@ or latency miss. It ends with a line `N passed, N failed`. `.ci/run` calls
 it, with an empty HOME and no other environment than `PATH` and
 `FLOW_HOME`.
 
-CI took 18.5 minutes (1,112 s, 14 passed, 0 failed) on this machine from a
-fresh clone of commit 92208e6 with an empty HOME, at four threads for the
-releases' chain and three for each derivative's, with two flows running
-beside it. Its time on the release commit was not measured.
+CI took 18.9 minutes (1,136 s, 14 passed, 0 failed) on this machine from a
+fresh clone of commit 2c056c0 with an empty HOME, at the default eight
+threads for the releases' chain and four for each derivative's, with a
+sign-off run of the derivative beside it. Release 1.3 has no release
+commit yet.
 
 ## Open items
 
