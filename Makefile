@@ -119,22 +119,38 @@ check-floorplan:
 	$(OPENROAD) $(SCRIPTS)/check_floorplan.tcl
 
 # VERIFICATION AND SIGN-OFF
+# The testbench and model are locked, so later changes to them come as a
+# patch that every release's bench takes, applied to a copy.
+BENCH_PATCH := tb/sweep_pairing_bench.patch
+BENCH_SRC := build/bench
+
+.PHONY: bench-src do-bench-src
+
+bench-src:
+	@$(STAGE) bench-src "$(sort $(wildcard tb/*.sv)) $(BENCH_PATCH)" "" $(MAKE) --no-print-directory do-bench-src
+
+do-bench-src:
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -p1 --no-backup-if-mismatch --forward -d $(BENCH_SRC) < $(BENCH_PATCH)
+
 # Each signoff run gets its own folder, since a run empties it first.
 SIGNOFF_CONFIG := signoff/phlox_sed.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: bench mutants coverage early ci signoff
 
-bench:
+bench: bench-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: bench-src
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: bench-src
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/coverage
 
-early: place-detail
+early: place-detail bench-src
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_5_scan.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
 ci:

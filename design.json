@@ -22,16 +22,16 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "phlox_sed_tb",
-    "files": ["tb/sed_model_pkg.sv", "tb/phlox_sed_tb.sv"],
+    "files": ["build/bench/tb/sed_model_pkg.sv", "build/bench/tb/phlox_sed_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=units", "+test=config", "+test=workload +seed=1", "+test=resets +seed=2",
                  "+test=errors", "+test=stalls +seed=3", "+test=dump", "+test=direct +seed=4",
-                 "+test=latency"]
+                 "+test=latency", "+test=framing"]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/sed_model_pkg.sv",
+  "model": "build/bench/tb/sed_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/phlox_sed_func.sdc"]},

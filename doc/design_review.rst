@@ -75,7 +75,8 @@ are in the runs table and in the README.
        ``tlast``, and a sweep starts only when both ports are at a packet
        boundary.
      - ``errors`` (early and late ``tlast`` on each port, then a clean
-       sweep), ``resets``
+       sweep), ``resets``, ``framing`` (an early ``tlast`` on one port and a
+       late one on the other, and a packet among the dropped beats)
    * - R5
      - A first sweep after reset ends at beat 1000, so sweep 2 averages
        power-up contents. A partial mask write leaves most of the mask at
@@ -160,8 +161,9 @@ are in the runs table and in the README.
        summary flagged. A port that misses a whole ``tlast`` does the same.
      - serious
      - The FFT engine restarts both streams at beat 0 with ``rst_n`` (an
-       integration requirement). A port that drops 2048 beats while seeking
-       ``tlast`` makes the other port discard one sweep.
+       integration requirement). A port that drops 2048 beats past its own
+       beat 2047 while seeking ``tlast`` makes the other port discard one
+       sweep.
      - ``errors`` (long drop), ``resets`` (both streams restarted after
        each reset)
    * - S3

@@ -528,7 +528,10 @@ Normal sweep
 Early ``tlast``
     The sweep ends at the first beat that carries ``tlast`` on either port
     and holds the bins up to and including that beat. The other port drops
-    its remaining beats up to and including its own ``tlast``. The flag
+    its remaining beats up to and including its own ``tlast``. Up to its own
+    beat 2047 that port is still in its own sweep, so a packet among those
+    beats is dropped with them, and only the sweep's ``tlast`` ends the drop.
+    Past its beat 2047 the port drops as after a late ``tlast``. The flag
     ``OBS_EARLY`` or ``REF_EARLY`` is set for each port whose ``tlast`` came
     before beat 2047.
 
@@ -538,12 +541,12 @@ Late ``tlast``
     their ``obs_tuser``, and the flag ``OBS_LATE`` or ``REF_LATE`` is set.
 
 Long drop
-    When a port has dropped 2048 beats while seeking ``tlast`` (the beat
-    with ``tlast`` counted), the other port discards its next sweep, up to
-    and including its ``tlast``. A port that missed a whole ``tlast`` is so
-    paired again with the sweep that the FFT engine sent with it.
-    ``SWEEP_DISCARDED`` is set in the next summary. One sweep is discarded
-    for each drop.
+    When a port has dropped 2048 beats past its own beat 2047 while seeking
+    ``tlast`` (the beat with ``tlast`` counted), the other port discards its
+    next sweep, up to and including its ``tlast``. A port that missed a
+    whole ``tlast`` is so paired again with the sweep that the FFT engine
+    sent with it. ``SWEEP_DISCARDED`` is set in the next summary. One sweep
+    is discarded for every 2048 beats dropped past beat 2047.
 
 Packet inside a sweep
     An observation beat with ``obs_tuser`` high while the observation port's

@@ -2,16 +2,17 @@
   do-eco-layout do-eco-final
 
 # RELEASE 1.1 (FUNCTIONAL ECO 1)
-# The patches in eco/ are applied to a copy of the frozen RTL, model and
-# testbench. The frozen sources and stages stay as they are, so the release
-# 1.0.1 database is rebuilt exactly and the ECO starts from it.
+# The patches in eco/ are applied to a copy of the RTL, model and testbench,
+# and then the bench patch that every release takes. The sources and stages
+# of release 1.0.1 stay as they are, so its database is rebuilt exactly and
+# the ECO starts from it.
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
 eco-src:
-	@$(STAGE) eco-src "$(FROZEN_SOURCES) $(ECO_PATCHES)" "" $(MAKE) --no-print-directory do-eco-src
+	@$(STAGE) eco-src "$(FROZEN_SOURCES) $(ECO_PATCHES) $(BENCH_PATCH)" "" $(MAKE) --no-print-directory do-eco-src
 
 do-eco-src:
 	rm -rf $(ECO_SRC)
@@ -20,6 +21,7 @@ do-eco-src:
 	set -e; for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SRC) < $$patch; \
 	done
+	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SRC) < $(BENCH_PATCH)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The frozen settings, with only the source files replaced.

@@ -50,7 +50,8 @@
       "+test=direct +seed=4",
       "+test=latency",
       "+test=dropped",
-      "+test=dropped_reset"
+      "+test=dropped_reset",
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,7 @@ module phlox_sed (
   // handshakes at once and feeds the reset copy of every unit.
   logic port_reset;
   logic port_reset_clk;
-  logic checks_armed;   // set by the first reset, used by the checks only
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
 
   sed_clock_gate u_gate_port_reset (
       .clk        (core_clk),
@@ -47,7 +47,7 @@ module phlox_sed (
 
   always_ff @(posedge port_reset_clk) begin
     port_reset   <= ~rst_n;
-    checks_armed <= checks_armed | port_reset;
+    checks_armed <= ~scan_en & (checks_armed | port_reset);
   end
 
   // INPUT PORTS

@@ -26,7 +26,7 @@ module sed_averager (
 
   // RESET AND STALL COPIES
   logic reset_q;
-  logic checks_armed;   // set by the first reset, used by the checks only
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
   logic stall_q;
   logic reset_clk;
   logic stall_clk;
@@ -40,7 +40,7 @@ module sed_averager (
 
   always_ff @(posedge reset_clk) begin
     reset_q      <= reset_in;
-    checks_armed <= checks_armed | reset_q;
+    checks_armed <= ~scan_en & (checks_armed | reset_q);
   end
 
   sed_clock_gate u_gate_stall (

@@ -23,7 +23,7 @@ module sed_axis_in (
 
   // RESET COPY
   logic reset_q;
-  logic checks_armed;   // set by the first reset, used by the checks only
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
   logic reset_clk;
 
   sed_clock_gate u_gate_reset (
@@ -35,7 +35,7 @@ module sed_axis_in (
 
   always_ff @(posedge reset_clk) begin
     reset_q      <= reset_in;
-    checks_armed <= checks_armed | reset_q;
+    checks_armed <= ~scan_en & (checks_armed | reset_q);
   end
 
   // STALL COPY

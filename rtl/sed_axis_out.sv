@@ -119,6 +119,12 @@ module sed_axis_out (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset_in) ~(push & head_valid & spare_valid & ~pop));
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
+
+  always_ff @(posedge clk) begin
+    checks_armed <= ~scan_en & (checks_armed | reset_in);
+  end
+
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~(push & head_valid & spare_valid & ~pop));
 
 endmodule

@@ -37,7 +37,7 @@ module sed_config (
 
   // RESET AND STALL COPIES
   logic reset_q;
-  logic checks_armed;   // set by the first reset, used by the checks only
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
   logic stall_q;
   logic reset_clk;
   logic stall_clk;
@@ -51,7 +51,7 @@ module sed_config (
 
   always_ff @(posedge reset_clk) begin
     reset_q      <= reset_in;
-    checks_armed <= checks_armed | reset_q;
+    checks_armed <= ~scan_en & (checks_armed | reset_q);
   end
 
   sed_clock_gate u_gate_stall (

@@ -62,6 +62,7 @@ module sed_control #(
     OBS_SWEEP_PACKET,
     OBS_PACKET,
     OBS_SEEK,
+    OBS_SEEK_PACKET,
     OBS_DISCARD
   } obs_state_t;
 
@@ -74,7 +75,7 @@ module sed_control #(
 
   // RESET AND STALL COPIES
   logic reset_q;
-  logic checks_armed;   // set by the first reset, used by the checks only
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
   logic stall_q;
   logic reset_clk;
   logic stall_clk;
@@ -88,7 +89,7 @@ module sed_control #(
 
   always_ff @(posedge reset_clk) begin
     reset_q      <= reset_in;
-    checks_armed <= checks_armed | reset_q;
+    checks_armed <= ~scan_en & (checks_armed | reset_q);
   end
 
   // The stall copy is enabled from registered state only, so the input
@@ -115,6 +116,8 @@ module sed_control #(
   logic        beat_at_end;      // the next beat is beat 2047
   logic [10:0] obs_drop_count;
   logic [10:0] ref_drop_count;
+  logic        obs_past_end;     // the port has dropped its own beat 2047
+  logic        ref_past_end;
   logic [1:0]  obs_discards;     // sweeps still to discard on the port
   logic [1:0]  ref_discards;
   logic [6:0]  hold_count;
@@ -138,6 +141,9 @@ module sed_control #(
   logic packet_beat;
   logic obs_drop;
   logic ref_drop;
+  logic obs_seek_packet;
+  logic obs_drop_counted;
+  logic ref_drop_counted;
   logic obs_discard_start;
   logic ref_discard_start;
   logic obs_long_drop;
@@ -162,16 +168,26 @@ module sed_control #(
                       & ~summary_pending & ~dump_active & ~config_busy;
   assign packet_beat  = packet_start | (active & (obs_state == OBS_PACKET) & obs_valid);
 
-  assign obs_drop = active & obs_valid & ((obs_state == OBS_SEEK) | (obs_state == OBS_DISCARD));
+  assign obs_drop = active & obs_valid & ((obs_state == OBS_SEEK) | (obs_state == OBS_SEEK_PACKET)
+                                         | (obs_state == OBS_DISCARD));
   assign ref_drop = active & ref_valid & ((ref_state == REF_SEEK) | (ref_state == REF_DISCARD));
+
+  // A port that drops after an early tlast is still in its own sweep up to
+  // its beat 2047. Until then a packet is dropped to its own tlast, and only
+  // the sweep's tlast ends the drop. Past beat 2047 every beat counts and
+  // any tlast ends the drop.
+  assign obs_seek_packet  = obs_drop & ((obs_state == OBS_SEEK_PACKET)
+                                        | ((obs_state == OBS_SEEK) & ~obs_past_end & obs_user));
+  assign obs_drop_counted = obs_drop & (obs_state == OBS_SEEK) & (obs_past_end | ~obs_user);
+  assign ref_drop_counted = ref_drop & (ref_state == REF_SEEK);
 
   assign obs_discard_start = active & (obs_state == OBS_IDLE) & (obs_discards != 2'd0)
                            & obs_valid & ~obs_user;
   assign ref_discard_start = active & (ref_state == REF_IDLE) & (ref_discards != 2'd0) & ref_valid;
 
-  // The 2048th beat dropped while seeking tlast costs the other port one sweep.
-  assign obs_long_drop = obs_drop & (obs_state == OBS_SEEK) & (&obs_drop_count);
-  assign ref_long_drop = ref_drop & (ref_state == REF_SEEK) & (&ref_drop_count);
+  // Every 2048th beat dropped past beat 2047 costs the other port one sweep.
+  assign obs_long_drop = obs_drop_counted & obs_past_end & (&obs_drop_count);
+  assign ref_long_drop = ref_drop_counted & ref_past_end & (&ref_drop_count);
 
   assign obs_pop = join_valid | obs_sweep_packet_beat | packet_beat | obs_drop | obs_discard_start;
   assign ref_pop = join_valid | ref_drop | ref_discard_start;
@@ -195,6 +211,8 @@ module sed_control #(
       obs_state_next = obs_last ? OBS_IDLE : OBS_PACKET;
     end else if (obs_discard_start) begin
       obs_state_next = obs_last ? OBS_IDLE : OBS_DISCARD;
+    end else if (obs_seek_packet) begin
+      obs_state_next = obs_last ? OBS_SEEK : OBS_SEEK_PACKET;
     end else if (obs_drop && obs_last) begin
       obs_state_next = OBS_IDLE;
     end
@@ -250,6 +268,8 @@ module sed_control #(
       beat_at_end    <= 1'b0;
       obs_drop_count <= 11'd0;
       ref_drop_count <= 11'd0;
+      obs_past_end   <= 1'b0;
+      ref_past_end   <= 1'b0;
       obs_discards   <= 2'd0;
       ref_discards   <= 2'd0;
     end else begin
@@ -264,15 +284,21 @@ module sed_control #(
         beat_at_end <= (beat_count == 11'd2046);
       end
 
+      // The count starts at the port's own next beat, which wraps to 0
+      // after beat 2047.
       if (sweep_last) begin
-        obs_drop_count <= 11'd0;
-        ref_drop_count <= 11'd0;
+        obs_drop_count <= beat_count + 11'd1;
+        ref_drop_count <= beat_count + 11'd1;
+        obs_past_end   <= beat_at_end;
+        ref_past_end   <= beat_at_end;
       end else begin
-        if (obs_drop) begin
+        if (obs_drop_counted) begin
           obs_drop_count <= obs_drop_count + 11'd1;
+          obs_past_end   <= obs_past_end | (&obs_drop_count);
         end
-        if (ref_drop) begin
+        if (ref_drop_counted) begin
           ref_drop_count <= ref_drop_count + 11'd1;
+          ref_past_end   <= ref_past_end | (&ref_drop_count);
         end
       end
 

@@ -136,7 +136,13 @@ module sed_peak_detect (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset_in) ~advance | ~(flush_pending & in_valid));
-  assert property (@(posedge clk) disable iff (reset_in) ~advance | ~(odd_candidate & even_candidate));
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
+
+  always_ff @(posedge clk) begin
+    checks_armed <= ~scan_en & (checks_armed | reset_in);
+  end
+
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~advance | ~(flush_pending & in_valid));
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~advance | ~(odd_candidate & even_candidate));
 
 endmodule

@@ -286,11 +286,17 @@ module sed_report (
   assign dump_done  = advance && word_valid && word_last && word_user;
 
   // CHECKS
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
+
+  always_ff @(posedge clk) begin
+    checks_armed <= ~scan_en & (checks_armed | reset_in);
+  end
+
   // The control keeps dumps and sweep drains apart, so the ring needs no
   // arbitration.
-  assert property (@(posedge clk) disable iff (reset_in) ~(write_pending & read_issue));
-  assert property (@(posedge clk) disable iff (reset_in) ~(dumping & item_valid));
-  assert property (@(posedge clk) disable iff (reset_in)
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~(write_pending & read_issue));
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~(dumping & item_valid));
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed)
                    ~(dump_start & (dumping | write_pending | (word_valid & ~word_user))));
 
 endmodule

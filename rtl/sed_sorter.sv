@@ -235,8 +235,14 @@ module sed_sorter #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset_in) ~advance | ~(drain_start & insert_valid));
-  assert property (@(posedge clk) disable iff (reset_in) ~advance | ~(draining & insert_valid));
-  assert property (@(posedge clk) disable iff (reset_in) ~advance | ~(draining & drain_start));
+  logic checks_armed;   // set by a reset, cleared in scan shift, used by the checks only
+
+  always_ff @(posedge clk) begin
+    checks_armed <= ~scan_en & (checks_armed | reset_in);
+  end
+
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~advance | ~(drain_start & insert_valid));
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~advance | ~(draining & insert_valid));
+  assert property (@(posedge clk) disable iff (reset_in | ~checks_armed) ~advance | ~(draining & drain_start));
 
 endmodule

@@ -71,6 +71,7 @@ compact() {
 # The chains share only the patched sources, which are made first. The
 # derivatives run beside the releases, each with its own log.
 step sources lock signoff lock
+step sources bench-sources make bench-src
 step sources eco-sources make eco-src
 grade > "$LOGS/grade.log" 2>&1 &
 grade_pid=$!

@@ -81,6 +81,7 @@ compact() {
 # r29), so those stages take a lock and run one at a time (run_stage.sh).
 export STAGE_LOCK="$PWD/build/signoff/heavy_stages.lock"
 export STAGE_LOCK_STAGES="route eco eco-layout"
+step sources bench-sources make bench-src
 step sources sources make eco-src
 grade > "$LOGS/grade.log" 2>&1 &
 grade_pid=$!

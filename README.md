@@ -53,11 +53,14 @@ the block is built, so that a build of the release commit repeats exactly
 (run r17), and the hand-off timing models, which are never optimistic
 against the block at the SDC's loads.
 
-The RTL is frozen at commit 9e79b06. Synthesis gives 42,691 cells and
+The RTL was frozen at commit 9e79b06. Synthesis gave 42,691 cells and
 5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
 outline is fixed at the freeze: a core of 202.23 x 133.92 um and a die of
 206.55 x 138.24 um (28,553 um2), which give 54.0% utilization at 1.5:1. A
 later RTL change needs a reason from a report, a review or a failing test.
+The only one so far mends the sweep pairing after an early `tlast` and the
+RTL's checks in scan shift, for every release (section Sweep pairing
+mend). No release has been laid out from it yet.
 
 ## Targets and results
 
@@ -359,12 +362,66 @@ signoff run signoff/phlox_sed_1125.toml --release     # release 1.2
 signoff run signoff/phlox_sed_compact.toml --release  # release 1.3
 ```
 
+## Sweep pairing mend
+
+The RTL after commit cf402e6 mends two faults that every release shared.
+
+- After an early `tlast` on one port, the other port drops the rest of its
+  own sweep up to its beat 2047 as part of that sweep. A packet among those
+  beats is dropped with them, only the sweep's `tlast` ends the drop, and
+  only the beats past its beat 2047 count toward a long drop (Phlox-SED
+  interface, Sweep framing and errors). Before the mend the drop count
+  started at the early end and any `tlast` ended the drop, so an early
+  `tlast` on beat 10 of one port with a late one on beat 2067 of the other
+  cost the next sweep, and the `tlast` of a packet among the dropped beats
+  ended the drop. Both left the ports a sweep apart until a reset.
+  `sed_control` now starts the dropping port's count at its own next beat
+  and keeps a flag for the beats past its beat 2047, and the observation
+  port has a state for a packet among the dropped beats.
+- The RTL's assertions held the functional mode only, and fired in scan
+  shift, where every clock gate is open. Each unit's `checks_armed`, which
+  only the assertions read, is now cleared while `scan_en` is high and set
+  again by the next reset, and the sorter, peak detector, report stage and
+  report port have one too.
+
+`tb/sweep_pairing_bench.patch` takes the model to the mended rule and adds
+the runs `pairing_late` (an early `tlast` on beat 10 of the observation
+port and a late one on beat 2067 of the reference port, then four sweeps
+with equal spectra on both ports), `pairing_packet` (an early reference
+`tlast`, and a register-write packet after observation beat 500) and
+`shift_reset` (four scan shifts of 1 to 2,000 cycles with every other
+input random, each followed by a reset of four cycles and checked
+traffic), and `framing`, which runs the three in turn and which every
+release's design file lists. The locked testbench and release 1.1's bench
+patch stay as they are. `make bench-src` applies the patch to a copy in
+`build/bench` for release 1.0.1, and `make eco-src` applies it after the
+`eco/` patches for the other releases. On the RTL of commit cf402e6 the
+three runs fail, each over 15 seeds on the benches of releases 1.0.1 and
+1.1: summary 1 of `pairing_late` is a peak report of sweep 1 instead of a
+summary without candidates, `pairing_packet` gets a report word of a
+sweep made from the beats after the packet, and `shift_reset` stops on the
+assertion `hold_done == (hold_count == 7'd0)` in `sed_control`. On the
+mended RTL they pass over the same seeds, and every other run passes.
+`signoff run --only lock,design,bench,coverage` passes on release 1.0.1
+(13 runs) and with `mutants` on release 1.1 (15 runs, 30 of 30 and 19 of
+20 caught, the survivor as before).
+
+Synthesis of the mended RTL gives 43,196 cells and 5,532 um2, with the
+control unit at 786 cells against 718. The flat mapping of the other units
+moves as well: the assertion change alone, which adds no register (5,791
+flip-flops either way), gives 42,926 cells. No release has been laid out
+from the mended RTL, and `make signoff` at this commit has not been run.
+The layouts, views and figures in this README are of the RTL before the
+mend. Each release is to be laid out again from the mended RTL and
+signed off: release 1.0.1 by a new run, with release 1.1's ECO on its
+database, and the grade and the derivative by new runs.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `phlox_sed` |
-| `tb/` | reference model (`sed_model_pkg`) and the top-level testbench |
+| `tb/` | reference model (`sed_model_pkg`), the top-level testbench and the bench patch that every release takes |
 | `doc/` | specification, interface, integration notes, design review |
 | `flow/` | ORFS synthesis settings, constraints by mode, own OpenROAD stages |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
@@ -399,8 +456,9 @@ make eco             # slew and hold repair on the routed block, rerouted
 make final           # fill, extraction, final timing, GDS
 make picture         # metals of the final GDS, and the units of the final database
 make views           # hand-off views and port timing in build/views
+make bench-src       # the bench patch applied to a copy of tb/ in build/bench
 make bench           # testbench through signoff
-make eco-src         # release 1.1: the eco/ patches applied to a copy of rtl/ and tb/
+make eco-src         # release 1.1: the eco/ patches and the bench patch applied to a copy of rtl/ and tb/
 make eco-synth       # release 1.1: synthesis of the patched RTL with the frozen settings
 make eco-layout      # release 1.1: the patched cones in the release 1.0.1 final database, routed
 make eco-final       # release 1.1: fill, extraction, final timing, GDS
@@ -477,7 +535,7 @@ make ci
 It runs three chains side by side, each with its own log in `build/ci`:
 
 - Releases 1.0.1 and 1.1: `signoff lock`, `signoff run --only
-  lock,design,bench,coverage` on release 1.0.1 and `--only
+  lock,design,bench,coverage` on release 1.0.1 after `make bench-src`, and `--only
   lock,design,bench,coverage,mutants` on release 1.1's patched design after
   `make eco-src`, the flow through detailed placement and scan stitching
   (which fails on an unconstrained endpoint, a constraint that matches
@@ -514,6 +572,17 @@ stage lock to `run_stage.sh` (unset in CI) and records only.
 `signoff/pending` is empty, and there is no `tb/pending`. These points are
 known and left as they are:
 
+- No release has been laid out from the RTL of the sweep pairing mend, so
+  `make signoff` at the current commit has not been run, and the committed
+  views, `runs/signoff.csv` and release 1.1's frozen table are still those
+  of the RTL before it (section Sweep pairing mend).
+- The testbench's cycles-per-pair figure runs from one beat 0 transfer to
+  the next. In `pairing_late` and `pairing_packet` beat 0 of the sweep
+  after the early end is transferred only as the drop ends, after the hold
+  has run out, so without a gap on it the figure read 2048 cycles for the
+  pair that this sweep starts, and the run failed. The runs put a one-cycle
+  gap on that beat, which keeps the pair out of the figure. The locked
+  testbench's choice of pairs was not changed.
 - Release 1.3 has no release run yet: the four releases' `make signoff`
   from a clean checkout with the stage lock, and `signoff run
   signoff/phlox_sed_compact.toml --release` on it. Run r29, without the
