@@ -90,8 +90,9 @@ Reset
   ``obs_tready``, ``ref_tready`` and ``rpt_tvalid`` one cycle before the
   units reset.
 - After reset the mask macros are cleared, and both spectrum ports stay
-  closed until that ends, about 260 cycles. In the four-state reset
-  simulation of run r18 both ``tready`` outputs first rose on edge 264.
+  closed until that ends (Phlox-SED interface, Reset, gives the cycle). In
+  the four-state reset simulation of run r18 both ``tready`` outputs first
+  rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
   ``tlast`` and recovers from a port that misses a whole ``tlast``, but it

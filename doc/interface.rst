@@ -340,16 +340,16 @@ neither the throughput nor the latency.
      - Set when
    * - 0
      - ``OBS_EARLY``
-     - ``obs_tlast`` came on a sweep beat before beat 2047
+     - the beat that ended the sweep came before beat 2047 with ``obs_tlast``
    * - 1
      - ``OBS_LATE``
-     - ``obs_tlast`` was low on beat 2047
+     - the sweep ended on beat 2047 with ``obs_tlast`` low
    * - 2
      - ``REF_EARLY``
-     - ``ref_tlast`` came before beat 2047
+     - the beat that ended the sweep came before beat 2047 with ``ref_tlast``
    * - 3
      - ``REF_LATE``
-     - ``ref_tlast`` was low on beat 2047
+     - the sweep ended on beat 2047 with ``ref_tlast`` low
    * - 4
      - ``PKT_IN_SWEEP``
      - a configuration packet started inside this sweep and was discarded
@@ -464,8 +464,8 @@ that is still held, oldest first, as stored-report words, and then one dump
 trailer. The peak list holds the last 256 peak reports sent since reset,
 so a dump sends at most 256 stored reports, and a dump after reset or after
 sweeps without peaks sends the trailer alone. A dump does not empty the peak
-list. A dump packet of more than one beat is still executed, and sets
-``PKT_ERROR``.
+list. Bits 59:0 of the dump beat are not read. A dump packet of more than
+one beat is still executed, at its ``tlast``, and sets ``PKT_ERROR``.
 
 Registers
 ---------
@@ -531,9 +531,10 @@ Early ``tlast``
     its remaining beats up to and including its own ``tlast``. Up to its own
     beat 2047 that port is still in its own sweep, so a packet among those
     beats is dropped with them, and only the sweep's ``tlast`` ends the drop.
-    Past its beat 2047 the port drops as after a late ``tlast``. The flag
-    ``OBS_EARLY`` or ``REF_EARLY`` is set for each port whose ``tlast`` came
-    before beat 2047.
+    Past its beat 2047 the port drops as after a late ``tlast``. The flags
+    are those of the beat that ends the sweep, ``OBS_EARLY`` or
+    ``REF_EARLY`` for each port whose ``tlast`` is on it. The port that then
+    drops sets none, wherever its own ``tlast`` comes.
 
 Late ``tlast``
     The sweep ends after beat 2047. A port without ``tlast`` on beat 2047
@@ -552,7 +553,8 @@ Packet inside a sweep
     An observation beat with ``obs_tuser`` high while the observation port's
     sweep is open starts a packet that is consumed up to its ``tlast`` and
     discarded. Its beats do not count as sweep beats, its ``tlast`` does not
-    end the sweep, and ``PKT_IN_SWEEP`` is set for the sweep.
+    end the sweep, and ``PKT_IN_SWEEP`` is set for the sweep. Such a packet
+    is not decoded, so it never sets ``PKT_ERROR``.
 
 A beat that a port drops or discards is transferred (``tready`` high) and
 has no other effect. An ended sweep is processed like a normal one over the
@@ -583,8 +585,7 @@ meet on one resource.
      - A sweep never meets a dump read, and a second dump never overlaps
        the first
    * - Reset
-     - The mask has been cleared (256 cycles after the reset ends, plus a
-       few cycles)
+     - The mask has been cleared (section Reset gives the cycle)
      - The mask is written with -32768 in every bin
 
 While held, ``obs_tready`` and ``ref_tready`` may still be high for a few
@@ -600,8 +601,11 @@ one sweep pair every ``2064 + D`` cycles (2112 at ``D = 48``). The figure
 that of the next, less the withheld cycles. A cycle is withheld when a
 spectrum port with an open sweep has ``tready`` high and ``tvalid`` low, or
 when ``rpt_tvalid`` is high and ``rpt_tready`` low. A withheld cycle stops the
-block for exactly one cycle, so the figure stays ``2064 + D`` under any
-pattern of gaps and backpressure.
+block for exactly one cycle. A gap before beat 0 is not withheld. It moves
+beat 0's transfer within the hold, so that pair reads longer by the gap and
+the next one shorter by as much. The figure is exact for every pair when
+gaps fall only inside sweeps, and for the sum of consecutive pairs under any
+pattern.
 
 Latency
 ~~~~~~~
@@ -610,7 +614,11 @@ With ``rpt_tready`` high, the first report word of a sweep (a peak report,
 or the summary of a sweep with no candidate) is valid 18 cycles after the
 last beat of the sweep was transferred, counted from the edge of that
 transfer (on the later of the two ports) to the first edge at which
-``rpt_tvalid`` is high. The limit is 20 cycles.
+``rpt_tvalid`` is high. The limit is 20 cycles. If the input is still held
+when the last beat is transferred, which can happen only to a sweep of one
+or two beats, the count starts when the hold ends. After a sweep, for
+example, the first word of a sweep that ends on beat ``j`` is valid
+``35 + D + j`` cycles after that sweep's last beat.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -639,7 +647,9 @@ for at least four cycles. From the first edge at which it is sampled low:
 - Beats held in the port registers and every sweep, packet, drain or dump in
   progress are abandoned. A report word that was valid is withdrawn.
 - After ``rst_n`` rises the mask is cleared in 256 cycles, and the ports
-  then open.
+  then open. ``obs_tready`` and ``ref_tready`` rise 258 edges after the
+  first edge at which ``rst_n`` is sampled high, so the first beat can be
+  transferred on the edge after that.
 
 The FFT engine must restart both spectrum streams at beat 0 of a sweep
 when ``rst_n`` is asserted, so that the first beats after reset on both

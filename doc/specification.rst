@@ -48,9 +48,10 @@ Targets
      - SLVT at most 35% of cells, LVT otherwise
    * - Latency
      - at most 20 cycles from the last beat to the first report valid (18
-       as built)
+       as built, counted as in the Latency section)
    * - Throughput
-     - one sweep pair per ``2064 + D`` cycles, 2112 at ``D = 48``
+     - one sweep pair per ``2064 + D`` cycles, 2112 at ``D = 48``, measured
+       as in the Throughput section
    * - Modes
      - functional (``func``) and scan shift (``shift``), full scan and
        clock gating throughout
@@ -221,6 +222,15 @@ AS1 on edge 14, AS2 on 15, RP on 16 and OUT on 17, so ``rpt_tvalid`` is
 first sampled high on edge 18. The limit is 20, which leaves two cycles for
 stages that timing may still need.
 
+Edge 0 is the transfer of the last beat only when the input is not held at
+that edge. A sweep of one or two beats can be transferred during the hold
+after the previous sweep, or during a dump, and waits in the two-entry port
+registers. Its count then starts when the hold ends, so the first word of a
+sweep that ends on beat ``j`` right after a full sweep is valid
+``35 + D + j`` cycles after the full sweep's last beat (83 at ``D = 48`` and
+``j = 0``), and the first word of a short sweep taken during a dump follows
+the dump trailer.
+
 Throughput
 ~~~~~~~~~~
 
@@ -230,11 +240,16 @@ sorter, ``16 + D`` idle cycles, so beat 0 of the next sweep is joined
 ``2048 + 16 + D = 2064 + D`` cycles, 2112 at ``D = 48``.
 
 A withheld input beat or report word stalls the whole pipeline for one
-cycle, so it does not lengthen the pair beyond the cycles withheld. The
+cycle, so it does not lengthen the pair beyond the cycles withheld. A gap
+before beat 0 is not withheld, since no sweep is open. It moves beat 0's
+transfer within the hold, so that pair reads longer by the gap and the next
+one shorter by as much, and the sum over consecutive pairs stays exact. The
 testbench's sustained workload measures this with random input gaps (each
 beat, on each port, has a 1.5% chance of one to three idle cycles before
 it) and report backpressure (``rpt_tready`` drops for one to three cycles
-with a 2% chance in each cycle), bit-exact against the model. Of 81,309
+with a 2% chance in each cycle), bit-exact against the model. A pair is
+measured only when neither of its sweeps has a gap before any of its first
+eight beats on either port, so no gap falls before beat 0. Of 81,309
 cycles, 4,347 were withheld, and each of the 20 sweep pairs measured took
 2112 cycles once the withheld cycles are taken off, 2064 plus the depth of
 48 (run r14). The first sweep and the pairs next to a configuration, mask

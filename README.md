@@ -87,7 +87,7 @@ compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 | Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r18, r19, r22, r28 |
 | DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in three draws of windows | none, in the default draw | r18, r19, r22, r28 |
 | SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | 20.6% | r18, r19, r22, r28, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured, with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r22, r28 |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r22, r28 |
 | Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r18, r19, r22, r28 |
 | Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 45,012 placed, 6,300 um2; 42,719 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r18, r19, r22, r28 |
 | Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 723 or 724 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r18, r19, r22, r28, `make scan-sim` |
@@ -105,7 +105,10 @@ The timing, power and drop figures rest on the SRAMs' typical-only views
 run each input beat has a 1.5% chance of a gap of one to three cycles
 before it, on each port, and `rpt_tready` drops for one to three cycles
 with a 2% chance in each cycle. The pairs next to a configuration, mask or
-dump packet, and the first sweep, are not measured.
+dump packet, and the first sweep, are not measured, nor is a pair unless
+both of its sweeps start with eight beats without a gap on either port. A
+gap before beat 0 moves that beat's transfer within the hold and so shifts
+cycles between two pairs (Phlox-SED interface, Throughput).
 
 ### What release 1.0.1 checked and what it did not
 
