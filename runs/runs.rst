@@ -333,8 +333,20 @@ compared with it.
      - 0
      - 46,537 placed
      - 6,466.0
+   * - r31
+     - 643b326 (sweep pairing mend)
+     - the clock tree of release 1.0.1, the grade and the derivative, on
+       the working build
+     - +8.6
+     - 0
+     - +9.8
+     - not run
+     - not run
+     - 43,196 synthesized
+     - not read
 
-Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r24's timing
+Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r31's timing
+is after the tree, for release 1.0.1. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's
 equal B's.
 

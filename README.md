@@ -409,10 +409,11 @@ mended RTL they pass over the same seeds, and every other run passes.
 (13 runs) and with `mutants` on release 1.1 (15 runs, 30 of 30 and 19 of
 20 caught, the survivor as before).
 
-Synthesis of the mended RTL gives 43,196 cells and 5,532 um2, with the
-control unit at 786 cells against 718. The flat mapping of the other units
-moves as well: the assertion change alone, which adds no register (5,791
-flip-flops either way), gives 42,926 cells. No release has been laid out
+Synthesis of the mended RTL gives 43,196 cells against 42,691, with the
+control unit at 786 cells against 718, and Yosys's chip area grows by
+53.8 um2 (run r31). The flat mapping of the other units moves as well: the
+assertion change alone, which adds no register (5,791 flip-flops either
+way), gives 42,926 cells. No release has been laid out
 from the mended RTL, and `make signoff` at this commit has not been run.
 The layouts, views and figures in this README are of the RTL before the
 mend. Each release is to be laid out again from the mended RTL and
