@@ -563,13 +563,11 @@ or latency miss. It ends with a line `N passed, N failed`. `.ci/run` calls
 it, with an empty HOME and no other environment than `PATH` and
 `FLOW_HOME`.
 
-CI took 15.5 minutes (928 s, 14 passed, 0 failed) on this machine from a
-fresh clone of release 1.3's commit 10214a1 with an empty HOME, at the
-default eight threads for the releases' chain and four for each
-derivative's, with the first stages of the clean build of run r29 beside
-it (load about 17 on 15 cores). With the machine to itself it took 12.3
-minutes (735 s, 14 passed, 0 failed) on commit fafff7b, which adds the
-stage lock to `run_stage.sh` (unset in CI) and records only.
+CI took 18.4 minutes (1,105 s, 15 passed, 0 failed) on this machine from a
+fresh clone of commit 49531de with an empty HOME, at the default eight
+threads for the releases' chain and four for each derivative's, with the
+release run r30's detailed routes (eight threads) beside it. With the machine to itself it took 12.3 minutes (735 s, 14 passed,
+0 failed) on commit fafff7b, before the bench copy step.
 
 ## Open items
 
