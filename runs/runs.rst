@@ -333,6 +333,18 @@ compared with it.
      - 0
      - 46,537 placed
      - 6,466.0
+   * - r30
+     - 9e79b06 and the release 1.1 patch (commit cf402e6)
+     - release run: ``make signoff`` of the four releases from a clean
+       checkout, every step passing, each final database equal to its
+       earlier run's; ``--release`` PASS for release 1.3
+     - +41.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 46,537 placed
+     - 6,466.0
    * - r31
      - 643b326 (sweep pairing mend)
      - the clock tree of release 1.0.1, the grade and the derivative, on
@@ -345,8 +357,8 @@ compared with it.
      - 43,196 synthesized
      - not read
 
-Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r31's timing
-is after the tree, for release 1.0.1. Run r24's timing
+Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r30's figures
+are release 1.3's. Run r31's timing is after the tree, for release 1.0.1. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's
 equal B's.
 

@@ -19,32 +19,25 @@ a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: release 1.3, the compact derivative, is signed off on the
-working build (run r28, SIGNOFF PASS in both modes, every own check
-passing) at commit 10214a1. It has no release run: the build of that
-commit from an empty build folder with `make signoff` of all four releases
-(run r29) lost three detailed routes of the other releases to the kernel's
-out-of-memory killer and was stopped. The derivative's own chain there
-rebuilt every stage database but one equal to run r28's and passed its
-sign-off and own checks, and `signoff run --release` on that build gave
-SIGNOFF PASS, but with the other releases not rebuilt this is no release
-run. The heavy stages now take a lock; the clean run of all four releases
-and its release run are still to be made.**
+**Status: the release run r30 signs off all four releases at commit
+cf402e6. A clean checkout of that commit ran `make signoff` from an empty
+build folder with every step passing (22 steps), which gave SIGNOFF PASS
+for `phlox_sed`, `phlox_sed_eco1`, `phlox_sed_1125` and
+`phlox_sed_compact` with every own check passing, and `signoff run
+signoff/phlox_sed_compact.toml --release` on that build gave SIGNOFF PASS
+for release 1.3. Each final database there equals the one of the run that
+gave the release's figures. The RTL after cf402e6 mends the sweep pairing
+and the RTL's checks in scan shift (section Sweep pairing mend) and has not
+been laid out yet, so cf402e6 is the signed-off commit.**
 `signoff/pending` is empty. Run r26 had left the next state of 23 spare
 flops undecided behind clock gates; from run r27 the spare flops stay on
 the root clock net, where the equivalence check proves them (section
 Release 1.3).
 
-Release 1.2, the 1.125 GHz grade, stays signed off at commit c97e790 (runs
-r22 and r23), release 1.1 at commit aa2f0d1 (run r20) and release 1.0.1 at
-commit e892f3f (run r18). Run r23 cloned the repository and ran `make
-signoff` from an empty build folder at eight threads: it rebuilt release
-1.0.1 and release 1.1 equal to run r20's clean build of aa2f0d1, built the
-grade, and gave SIGNOFF PASS for `signoff/phlox_sed.toml`,
-`signoff/phlox_sed_eco1.toml` and `signoff/phlox_sed_1125.toml`, with the
-project's own checks passing on all three databases. The derivative's work
-moved no stage key of the three releases (`make final`, `make eco-final`
-and `make grade-final` stay up to date in the working build). Release 1.1
+Before run r30, release 1.2, the 1.125 GHz grade, was signed off at
+commit c97e790 (runs r22 and r23), release 1.1 at commit aa2f0d1 (run r20)
+and release 1.0.1 at commit e892f3f (run r18). Run r30 rebuilt their final
+databases equal to those runs' (MD5 sums in its record). Release 1.1
 adds the sweep summary's `PEAKS_DROPPED` flag as a functional ECO on
 release 1.0.1's routed database (section Release 1.1).
 
@@ -72,7 +65,9 @@ which run r20 repeated from a clean checkout, and release 1.2's (the
 compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 123.29 to 123.31 um and at most 22,811 um2, port hold margins of 40 and
 34 ps) from its sign-off in run r28 on the working build at commit
-10214a1, which run r29 builds again from an empty folder.
+10214a1. The release run r30 at commit cf402e6 rebuilt every release from
+an empty folder equal to those runs and signed each off again, release 1.3
+with `--release`.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
@@ -94,7 +89,7 @@ compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 | Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, r28, `make xsim` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | passed (release 1.1's bench) | r18, r19, r22, r28 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r18, r19, r22, r28 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | the derivative's chain of run r29, from an empty folder, equals r28's at every stage database but `5_1_grt.odb` (8 bytes, equal DEF) | r17, r18, r20, r23, r29, `tests/compare_builds.sh` |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
 | Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r18, r19, r22, r28 |
 | Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, r28, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r19 |
@@ -495,7 +490,9 @@ count, with the grade's and the derivative's output in
 take a lock (`STAGE_LOCK` in `run_stage.sh`) and run one at a time: their
 detailed routes take 15 to 19 GB each, and in run r29, without the lock,
 the kernel killed two of them when two or three were in memory at once.
-A run from an empty folder with the lock has not been timed. The derivative's flow from the tree on took 72
+From an empty folder with the lock, the release run r30 took 5 hours 42 minutes
+for the four releases (about 50 minutes for each route and 28 to 36 for
+each ECO stage, with the other chains beside them). The derivative's flow from the tree on took 72
 minutes in run r28 (routing 41 minutes, the ECO stage with the SLVT swaps
 23 minutes); when the ECO stage has to route the block again, that stage
 takes about 70 minutes (run r26).
@@ -585,12 +582,6 @@ known and left as they are:
   pair that this sweep starts, and the run failed. The runs put a one-cycle
   gap on that beat, which keeps the pair out of the figure. The locked
   testbench's choice of pairs was not changed.
-- Release 1.3 has no release run yet: the four releases' `make signoff`
-  from a clean checkout with the stage lock, and `signoff run
-  signoff/phlox_sed_compact.toml --release` on it. Run r29, without the
-  lock, lost three routes to the out-of-memory killer; its derivative chain
-  equals run r28 at every stage database but `5_1_grt.odb`, which is 8
-  bytes shorter with an equal DEF and equal guides (cause not found).
 - Release 1.3: when the ECO stage's router leaves markers, `eco_drc.tcl`
   routes the whole block again on the ECO's placement (about 40 minutes),
   since rerouting only the nets around the markers failed twice (run
