@@ -19,7 +19,7 @@ pairing mend.
 (5 hours 42 minutes). The three chains of ``tests/signoff.sh`` ran side by
 side at eight threads, with the route, ECO and ECO-layout stages taking
 the stage lock one at a time, so that at most one detailed route was in
-memory. No process was killed for lack of memory (the largest process peaked at 19.5 GB, and the kernel counted no out-of-memory kill (``oom_kill 0`` in ``/proc/vmstat``)). The
+memory. No process was killed for lack of memory (the largest process peaked at 19.5 GB, and ``/proc/vmstat`` counted no out-of-memory kill). The
 release run of release 1.3 started at 00:48, once the derivative's views
 were built, beside the rest of the run, and took 25
 minutes at six threads.
