@@ -82,8 +82,7 @@ do-place:
 	$(OPENROAD) $(SCRIPTS)/place.tcl
 
 # A settings file may name scripts that run after place_detail.tcl in the
-# same stage (DETAIL_EXTRA_SCRIPT), with their own inputs and settings. The
-# releases name none, so their stage key is as before.
+# same stage (DETAIL_EXTRA_SCRIPT), with their own inputs and settings.
 DETAIL_EXTRA_SCRIPT ?=
 DETAIL_EXTRA_FILES ?=
 DETAIL_EXTRA_SETTINGS ?=

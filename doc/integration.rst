@@ -41,8 +41,9 @@ specification, section Pin order.
        ``core_clk`` and ``scan_en`` at x 102.30, 103.26 and 104.22 um
      - x 9.90 to 187.98 um
 
-The scan pins lie under the ends of their chains, so their positions move
-with the placement. Their order does not.
+The scan pins stand at the positions of the pin order file
+(``views/phlox_sed.pins``), which every layout of the block keeps. Their
+order is that of the chains.
 
 Clock
 -----

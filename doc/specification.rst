@@ -444,8 +444,11 @@ The order follows the data flow:
   west to east. Each chain starts and ends at the south edge, so each
   ``scan_in`` pin is moved under its chain's first flop and each
   ``scan_out`` under its last once the flops are placed, at least 0.48 um
-  from any other pin. Their order is fixed, their positions follow the
-  placement and are given in the pin order file.
+  from any other pin. The place-detail stage then puts every scan pin back
+  at its position in the pin order file (``views/phlox_sed.pins``), with
+  its port buffer beside it (``flow/scripts/scan_pins_fixed.tcl``). Those
+  are the positions of the release's first layout, so a new placement of
+  the chains does not move the pins (run r32).
 
 RTL freeze
 ~~~~~~~~~~

@@ -60,6 +60,18 @@ export TAP_DISTANCE = 25
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
 
+# SCAN PINS
+# The chains are stitched by location, which puts each scan pin under its
+# chain's first or last flop, and then every scan pin goes back to its place
+# in the committed pin view, so that a new layout keeps the release's pins.
+# A new placement of the chains moves their end flops, and with them the
+# pins (run r32). The grade and the derivative place their pins from the
+# same view.
+export SCAN_PIN_FILE = views/phlox_sed.pins
+DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
+DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
+DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
+
 # ROUTING
 export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7

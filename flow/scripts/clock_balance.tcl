@@ -37,9 +37,23 @@ proc sinks_of {net} {
 }
 
 # LEAF NETS
-# A leaf net is driven by a tree buffer and has clock gate or flop clock
-# pins. Each leaf gets its earliest sink and its latest flop, through its
-# gates.
+# A leaf net is driven by a tree buffer, has clock gate or flop clock pins
+# and feeds no other tree cell. A delay ahead of a net that also feeds tree
+# buffers would delay every leaf below it, and with it the latest flop of
+# the block: in run r32 one such net of the root's fourth level, with one
+# clock pin and nine leaf buffers, was delayed in each round, and the
+# latest flop moved 18 to 22 ps later a round. Each leaf gets its earliest
+# sink and its latest flop, through its gates.
+proc feeds_tree_cells {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked]
+        && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc leaves {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -56,7 +70,7 @@ proc leaves {} {
       continue
     }
     set sinks [sinks_of $net]
-    if {[llength $sinks]} {
+    if {[llength $sinks] && ![feeds_tree_cells $net]} {
       lappend found [list $driver $sinks]
     }
   }
