@@ -168,35 +168,45 @@ modes.
    * - Figure (sign-off)
      - Release 1.1 at 941 ps (r19)
      - Grade at 888 ps (r22)
+     - Grade at 888 ps, mended RTL (r32)
    * - Setup at SS
      - +41.7 ps
      - +26.4 ps
+     - +47.7 ps
    * - Hold at SS, TT, FF
      - +24.2, +14.6, +7.4 ps
      - +27.8, +16.8, +9.5 ps
+     - +29.3, +16.4, +9.3 ps
    * - Insertion delay and skew at SS (project's clock report)
      - 241.2 ps, 59.9 ps
      - 252.0 ps, 59.9 ps
+     - 231.7 ps, 55.9 ps
    * - Insertion delay and skew at FF
      - 161.0 ps, 50.0 ps
      - 164.3 ps, 47.6 ps
+     - 151.7 ps, 44.0 ps
    * - Port registers about the mean (sign-off, limit 47.1 and 44.4 ps)
      - 15.8 ps
      - 22.7 ps
+     - 16.4 ps
    * - Static drop, VDD and VSS
      - 2.33%, 2.72%
      - 2.73%, 2.44%
+     - 2.11%, 2.66%
    * - SLVT share
      - 20.6%
      - 20.5%
+     - 21.0%
    * - Placed cells, cell area
      - 44,785, 6,284 um2
      - 45,012, 6,300 um2
+     - 44,934, 6,310 um2
    * - Power on the workload run
      - 53.3 mW
      - 56.4 mW
+     - 56.4 mW
 
-The worst setup path at SS is ``rpt_tready`` into the report port's data
+In run r22 the worst setup path at SS is ``rpt_tready`` into the report port's data
 registers (+26.4 ps at sign-off), through the two port hold buffers. The
 stall paths from the spectrum handshakes, the sorter's clock-gate enables
 and the power and log lanes all keep more. No RTL change would be needed

@@ -431,7 +431,7 @@ the report outputs and ``scan_out``. The hold margins at the ports are the
 
 The grade's clock tree is not release 1.1's, so the SoC must balance the
 FFT engine and the fabric bridge to the grade's own arrival when it uses
-the grade (run r22):
+the grade (run r32, the mended RTL):
 
 .. list-table::
    :header-rows: 1
@@ -441,26 +441,25 @@ the grade (run r22):
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 252.0 ps
+     - 231.7 ps
      - not reported
-     - 164.3 ps
+     - 151.7 ps
    * - Skew over all sinks (limit 80 ps)
-     - 59.9 ps
+     - 55.9 ps
      - not reported
-     - 47.6 ps
+     - 44.0 ps
    * - Mean arrival at the registers
-     - 220.8 ps
-     - 166.2 ps
-     - 137.2 ps
+     - 198.6 ps
+     - 150.3 ps
+     - 124.3 ps
 
-The mean arrival lies 16.7, 11.4 and 8.8 ps later than release 1.1's at
-SS, TT and FF, and the hand-off SDC files of the grade count from it. The
-port registers lie within 22.7 ps of it (the sign-off's figure, against
-its limit of 44.4 ps, 5% of the period). In
-the grade's port timing table every model figure lies on the safe side of
-the block's (0 of 2,640 optimistic). The ports with the least room at SS
-are ``rpt_tready``, whose data must arrive 171.2 ps before the clock at the
-pin, and the ``ref_tvalid`` and ``ref_tlast`` inputs, 282.6 ps.
+The hand-off SDC files of the grade count from this mean arrival. The port
+registers lie within 16.4 ps of it (the sign-off's figure, against its
+limit of 44.4 ps, 5% of the period). In the grade's port timing table
+every model figure lies on the safe side of the block's (0 of 2,640
+optimistic). The ports with the least room at SS are ``rpt_tready``, whose
+data must arrive 152.9 ps before the clock at the pin, and ``ref_tdata``,
+94.0 ps.
 
 Release 1.3: the compact derivative
 -----------------------------------

@@ -4,9 +4,9 @@ Phlox-SED runs
 One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
-beside this table. ``signoff.csv`` holds the main figures of run r17's
-build, as ``signoff run --record`` wrote them, and later sign-off runs are
-compared with it.
+beside this table. ``signoff.csv`` holds the main figures of each
+release, as ``signoff run --record`` wrote them (release 1.2's from run
+r32), and later sign-off runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +356,22 @@ compared with it.
      - not run
      - 43,196 synthesized
      - not read
+   * - r32
+     - 643b326 (sweep pairing mend)
+     - layouts of the mend on the working build: the grade signed off; the
+       derivative's sign-off passed but its own clock check failed (skew
+       90.3 ps); release 1.0.1's first route set aside for moved scan pins
+     - +47.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 44,934 placed
+     - 6,310.3
 
 Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r30's figures
-are release 1.3's. Run r31's timing is after the tree, for release 1.0.1. Run r24's timing
+are release 1.3's. Run r31's timing is after the tree, for release 1.0.1.
+Run r32's figures are release 1.2's, at 888 ps. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's
 equal B's.
 

@@ -19,16 +19,22 @@ a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: the release run r30 signs off all four releases at commit
-cf402e6. A clean checkout of that commit ran `make signoff` from an empty
-build folder with every step passing (22 steps), which gave SIGNOFF PASS
-for `phlox_sed`, `phlox_sed_eco1`, `phlox_sed_1125` and
-`phlox_sed_compact` with every own check passing, and `signoff run
-signoff/phlox_sed_compact.toml --release` on that build gave SIGNOFF PASS
-for release 1.3. Each final database there equals the one of the run that
-gave the release's figures. The RTL after cf402e6 mends the sweep pairing
-and the RTL's checks in scan shift (section Sweep pairing mend) and has not
-been laid out yet, so cf402e6 is the signed-off commit.**
+**Status: the RTL of commit 643b326 mends the sweep pairing and the RTL's
+checks in scan shift for every release (section Sweep pairing and the
+checks in scan shift). Runs r31 (to the tree) and r32 laid it out on the
+working build. Release
+1.2 gives SIGNOFF PASS with every own check passing, and
+`grade_1125/views/` holds that layout's views. Release 1.3 gives SIGNOFF
+PASS, but its own clock report misses the specification's skew (90.3 ps
+at SS against 80 ps), so it is to be laid out again with the corrected
+clock balance, and `compact/views/` still holds the views of commit
+cf402e6. Release 1.0.1's first layout moved its scan pins and was set aside; its
+second layout, with the scan pins held at its pin view, and release 1.1's
+ECO on it are not recorded at this commit, so `views/` and `eco/views/`
+still hold the views of commit cf402e6. No release run from a clean checkout has been
+made of the mended RTL. Before the mend, the release run r30 signed off all
+four releases at commit cf402e6, with every own check passing and
+`--release` on release 1.3.**
 `signoff/pending` is empty. Run r26 had left the next state of 23 spare
 flops undecided behind clock gates; from run r27 the spare flops stay on
 the root clock net, where the equivalence check proves them (section
@@ -52,8 +58,9 @@ outline is fixed at the freeze: a core of 202.23 x 133.92 um and a die of
 206.55 x 138.24 um (28,553 um2), which give 54.0% utilization at 1.5:1. A
 later RTL change needs a reason from a report, a review or a failing test.
 The only one so far mends the sweep pairing after an early `tlast` and the
-RTL's checks in scan shift, for every release (section Sweep pairing
-mend). No release has been laid out from it yet.
+RTL's checks in scan shift, for every release (section Sweep pairing and
+the checks in scan shift), and gives 43,196 cells (43,224 with release
+1.1's patches) against 42,691 (run r31).
 
 ## Targets and results
 
@@ -61,39 +68,40 @@ Each figure names its release. Release 1.0.1's come from its release run
 r18 (commit e892f3f), release 1.1's from the ECO's sign-off in run r19,
 which run r20 repeated from a clean checkout, and release 1.2's (the
 1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
-452 and 479 ps) from its sign-off in run r22, and release 1.3's (the
+452 and 479 ps) from its sign-off in run r32, of the mended RTL, and release 1.3's (the
 compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 123.29 to 123.31 um and at most 22,811 um2, port hold margins of 40 and
 34 ps) from its sign-off in run r28 on the working build at commit
-10214a1. The release run r30 at commit cf402e6 rebuilt every release from
-an empty folder equal to those runs and signed each off again, release 1.3
-with `--release`.
+10214a1. The release run r30 at commit cf402e6 rebuilt releases 1.0.1,
+1.1 and 1.3 from an empty folder equal to those runs and signed each off
+again, release 1.3 with `--release`. Columns of run r18, r19 and r28 are of
+the RTL before the mend.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +26.4 ps at 888 ps | setup WNS +41.4 ps at SS | r18, r19, r22, r28 |
-| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +27.8, +16.8, +9.5 ps | +22.6, +14.4, +9.4 ps | r18, r19, r22, r28 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +86.6 ps at SS, +40.0 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r18, r19, r22, r28 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 252.0 / 59.9 ps at SS, 164.3 / 47.6 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r18, r19, r22, r28, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 220.8, 166.2, 137.2 ps | 233.2, 175.9, 145.1 ps | r18, r19, r22, r28 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r18, r19, r22, r28, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r18, r19, r22, r28 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.73% VDD, 2.44% VSS | 1.33% VDD, 1.46% VSS | r18, r19, r22, r28 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r18, r19, r22, r28 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in three draws of windows | none, in the default draw | r18, r19, r22, r28 |
-| SLVT share | at most 35% of cells | 20.6% | 20.6% | 20.5% | 20.6% | r18, r19, r22, r28, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r22, r28 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r18, r19, r22, r28 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 45,012 placed, 6,300 um2; 42,719 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r18, r19, r22, r28 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 723 or 724 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r18, r19, r22, r28, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r22, r28, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | passed (release 1.1's bench) | r18, r19, r22, r28 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r18, r19, r22, r28 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | the clean build of r23 equals r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r18, r19, r22, r28 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r18, r19, r22, r28, `make views`, `make eco-views` |
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r18, r19, r32, r28 |
+| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r18, r19, r32, r28 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r18, r19, r32, r28 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r18, r19, r32, r28, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r18, r19, r32, r28 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r18, r19, r32, r28, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r18, r19, r32, r28 |
+| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r18, r19, r32, r28 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r18, r19, r32, r28 |
+| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in the default draw | none, in the default draw | r18, r19, r32, r28 |
+| SLVT share | at most 35% of cells | 20.6% | 20.6% | 21.0% | 20.6% | r18, r19, r32, r28, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r32, r28 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r18, r19, r32, r28 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r18, r19, r32, r28 |
+| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r18, r19, r32, r28, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r32, r28, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r18, r19, r32, r28 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r18, r19, r32, r28 |
+| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r18, r19, r32, r28 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r18, r19, r32, r28, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r18, r19, r22, r28 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r18, r19, r32, r28 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -251,21 +259,20 @@ The first run took the release flow unchanged and met 888 ps (+25.8 ps at
 SS at sign-off), but its scan pins had moved and VDD dropped 3.14% (run
 r21). Run r22 fixed both and gave SIGNOFF PASS in both modes, with every
 own check passing and the port hold margins held at SS and FF. No RTL change
-was needed. The worst setup path is `rpt_tready` into the report port's
-registers, +26.4 ps at SS.
+was needed for the grade. Runs r31 (to the tree) and r32 laid it out
+again from the mended RTL, with SIGNOFF PASS and every own check passing: setup +47.7
+ps at SS, on `u_peak/sweep_end` into the enable of the sorter list's clock
+gate, and hold +9.3 ps at FF.
 
 Release 1.2's sign-off judged the same groups as release 1.0.1's, with the
 grade's own limits, and the goals on die width and height besides. The
 limits of release 1.0.1's checks, listed above, hold for it as well.
 Beyond them:
 
-- DRC: the default draw and two more (`--seed 2` and `--seed 3`) on the
-  grade's GDS found no violation, 59 windows of 294 each; how many
-  different windows they covered together was not counted, and the other
-  windows were not checked (run r22).
-- The grade's mean clock arrival lies 8.8 to 16.7 ps later than release
-  1.1's, so the SoC balances its neighbours to the grade's own figure
-  (integration notes, section Release 1.2).
+- DRC: run r32 ran the default draw of windows, 59 of 294, with no
+  violation; the other windows of its GDS were not checked.
+- The grade's tree is its own, so the SoC balances its neighbours to the
+  grade's own mean clock arrival (integration notes, section Release 1.2).
 
 ## Release 1.3: the compact derivative
 
@@ -301,7 +308,8 @@ arrangements by trial placement (run r24).
 - Once the tree is built, each spare group's two flops get a clock buffer
   of their own, and leaf buffers whose sinks arrive early get delay
   buffers (`clock_balance.tcl`), which took the skew at SS from 82.5 to
-  about 55 to 60 ps.
+  about 55 to 60 ps. A net that also feeds tree buffers is not taken for
+  a leaf, since a delay there delays every leaf below it (run r32).
 - When the ECO stage's router leaves markers, the block is routed again on
   the ECO's placement (`eco_drc.tcl`). After the ECO, LVT cells on paths
   under 25 ps of setup at SS become SLVT, which moves no wire
@@ -336,9 +344,6 @@ Release 1.3's sign-off judged the same groups as release 1.0.1's, with the
 derivative's own limits and the goals on the slot. The limits of release
 1.0.1's checks, listed above, hold for it as well. Beyond them:
 
-- The build of the release commit from an empty folder and the release
-  run (run r29) are not yet recorded: until they are, the derivative's
-  repeatability and the clean run of all four releases are not shown.
 - DRC: the default draw of windows only.
 - The drop estimate at the tree stage (`ir_estimate.tcl`) read 1.19% and
   1.68% against the sign-off's 1.33% and 1.46% (run r27); it gives the
@@ -360,60 +365,46 @@ signoff run signoff/phlox_sed_1125.toml --release     # release 1.2
 signoff run signoff/phlox_sed_compact.toml --release  # release 1.3
 ```
 
-## Sweep pairing mend
+## Sweep pairing and the checks in scan shift
 
-The RTL after commit cf402e6 mends two faults that every release shared.
+Every release has the RTL of commit 643b326 for these two points.
 
 - After an early `tlast` on one port, the other port drops the rest of its
   own sweep up to its beat 2047 as part of that sweep. A packet among those
   beats is dropped with them, only the sweep's `tlast` ends the drop, and
   only the beats past its beat 2047 count toward a long drop (Phlox-SED
-  interface, Sweep framing and errors). Before the mend the drop count
-  started at the early end and any `tlast` ended the drop, so an early
-  `tlast` on beat 10 of one port with a late one on beat 2067 of the other
-  cost the next sweep, and the `tlast` of a packet among the dropped beats
-  ended the drop. Both left the ports a sweep apart until a reset.
-  `sed_control` now starts the dropping port's count at its own next beat
-  and keeps a flag for the beats past its beat 2047, and the observation
-  port has a state for a packet among the dropped beats.
-- The RTL's assertions held the functional mode only, and fired in scan
-  shift, where every clock gate is open. Each unit's `checks_armed`, which
-  only the assertions read, is now cleared while `scan_en` is high and set
-  again by the next reset, and the sorter, peak detector, report stage and
-  report port have one too.
+  interface, Sweep framing and errors). `sed_control` starts the dropping
+  port's count at its own next beat and keeps a flag for the beats past
+  its beat 2047, and the observation port has a state for a packet among
+  the dropped beats.
+- The RTL's assertions describe the functional mode. Each unit's
+  `checks_armed`, which only the assertions read, is cleared while
+  `scan_en` is high and set again by the next reset.
 
-`tb/sweep_pairing_bench.patch` takes the model to the mended rule and adds
-the runs `pairing_late` (an early `tlast` on beat 10 of the observation
-port and a late one on beat 2067 of the reference port, then four sweeps
-with equal spectra on both ports), `pairing_packet` (an early reference
-`tlast`, and a register-write packet after observation beat 500) and
-`shift_reset` (four scan shifts of 1 to 2,000 cycles with every other
-input random, each followed by a reset of four cycles and checked
-traffic), and `framing`, which runs the three in turn and which every
-release's design file lists. The locked testbench and release 1.1's bench
-patch stay as they are. `make bench-src` applies the patch to a copy in
-`build/bench` for release 1.0.1, and `make eco-src` applies it after the
-`eco/` patches for the other releases. On the RTL of commit cf402e6 the
-three runs fail, each over 15 seeds on the benches of releases 1.0.1 and
-1.1: summary 1 of `pairing_late` is a peak report of sweep 1 instead of a
-summary without candidates, `pairing_packet` gets a report word of a
-sweep made from the beats after the packet, and `shift_reset` stops on the
-assertion `hold_done == (hold_count == 7'd0)` in `sed_control`. On the
-mended RTL they pass over the same seeds, and every other run passes.
-`signoff run --only lock,design,bench,coverage` passes on release 1.0.1
-(13 runs) and with `mutants` on release 1.1 (15 runs, 30 of 30 and 19 of
-20 caught, the survivor as before).
+`tb/sweep_pairing_bench.patch` takes the model to this rule and adds the
+runs `pairing_late` (an early `tlast` on beat 10 of the observation port
+and a late one on beat 2067 of the reference port, then four sweeps with
+equal spectra on both ports), `pairing_packet` (an early reference `tlast`,
+and a register-write packet after observation beat 500) and `shift_reset`
+(four scan shifts of 1 to 2,000 cycles with every other input random, each
+followed by a reset of four cycles and checked traffic), and `framing`,
+which runs the three in turn and which every release's design file lists.
+The locked testbench and release 1.1's bench patch stay as they are. `make
+bench-src` applies the patch to a copy in `build/bench` for release 1.0.1,
+and `make eco-src` applies it after the `eco/` patches for the other
+releases. Run record r32 gives the runs of these tests on the RTL before
+and after commit 643b326.
 
-Synthesis of the mended RTL gives 43,196 cells against 42,691, with the
-control unit at 786 cells against 718, and Yosys's chip area grows by
-53.8 um2 (run r31). The flat mapping of the other units moves as well: the
-assertion change alone, which adds no register (5,791 flip-flops either
-way), gives 42,926 cells. No release has been laid out
-from the mended RTL, and `make signoff` at this commit has not been run.
-The layouts, views and figures in this README are of the RTL before the
-mend. Each release is to be laid out again from the mended RTL and
-signed off: release 1.0.1 by a new run, with release 1.1's ECO on its
-database, and the grade and the derivative by new runs.
+Run r32 laid the releases out from this RTL (section Status above and run
+record r32). Release 1.2 is signed off from it. Release 1.3's layout gave
+SIGNOFF PASS but missed the skew of its own clock check, because the
+derivative's clock balance took a net that feeds tree buffers for a leaf;
+`clock_balance.tcl` now skips such nets, which was tried at the tree stage
+only.
+Release 1.0.1's first layout moved its scan pins, so its place-detail
+stage now puts them back at the committed pin view, as the grade's does;
+its layout with the pins held, and release 1.1's ECO on it, are not
+recorded at this commit.
 
 ## Layout of the repository
 
@@ -571,10 +562,24 @@ release run r30's detailed routes (eight threads) beside it. With the machine to
 `signoff/pending` is empty, and there is no `tb/pending`. These points are
 known and left as they are:
 
-- No release has been laid out from the RTL of the sweep pairing mend, so
-  `make signoff` at the current commit has not been run, and the committed
-  views, `runs/signoff.csv` and release 1.1's frozen table are still those
-  of the RTL before it (section Sweep pairing mend).
+- Release 1.3 has no layout of the mended RTL that passes its own checks:
+  run r32's tree had 90.3 ps of skew at SS against 80 ps, and the port hold
+  check, which derives its margin from the skew, failed with it. The
+  corrected `clock_balance.tcl` was run at the tree stage only (56.2 ps
+  estimated). `compact/views/` and the derivative's rows of
+  `runs/signoff.csv` are those of commit cf402e6, so `make signoff` at this
+  commit rebuilds the derivative with the correction, and its sign-off
+  there fails on the committed views until a new layout's are committed.
+- Releases 1.0.1 and 1.1 have no recorded layout of the mended RTL at this
+  commit. `views/`, `eco/views/`, their rows of `runs/signoff.csv` and
+  release 1.1's frozen table are those of commit cf402e6, so their
+  sign-offs in `make signoff` at this commit fail until new views are
+  committed.
+- No run enters the mended drop's `OBS_SEEK_PACKET` state, which holds a
+  packet of more than one beat among the dropped beats to its `tlast`:
+  `pairing_packet` puts a one-beat packet there. Coverage counts the branch
+  into it among the three not taken (run r32); the other two, a one-beat
+  sweep discarded on either port, were not taken before the mend either.
 - The testbench's cycles-per-pair figure runs from one beat 0 transfer to
   the next. In `pairing_late` and `pairing_packet` beat 0 of the sweep
   after the early end is transferred only as the drop ends, after the hold
@@ -635,11 +640,13 @@ known and left as they are:
   stack that its rule intends, and VDD dropped 2.73% there (run r22). With
   that buffer 6 um from the stack, the sign-off's IR script on a copy of
   run r21 read 2.21%. The script is an input of the grade's cts stage, so
-  correcting it means building the grade again from the tree.
+  correcting it means building the grade again from the tree. In run r32
+  the grade's worst drop is 2.66% on VSS at `clkbuf_sram_4`.
 - Release 1.2: the port hold repair puts its buffers on the port net ahead
-  of the input buffer, so they delay every load of the port. The grade's
-  worst setup path, `rpt_tready` into the report port's registers, runs
-  through two of them (64.6 ps, +26.4 ps of slack). Buffering only the
+  of the input buffer, so they delay every load of the port. In run r22 the
+  grade's worst setup path, `rpt_tready` into the report port's registers,
+  ran through two of them (64.6 ps, +26.4 ps of slack); in run r32 that
+  port's paths are not the worst (+47.7 ps elsewhere). Buffering only the
   branches to the port registers was not tried.
 - Release 1.2: the port hold rule takes half the skew, while the registers
   spread about the mean unevenly (release 1.1: 11 ps early and 26 ps late
