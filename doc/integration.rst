@@ -4,11 +4,12 @@ Phlox-SED integration notes
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from run
-r18, the release run of release 1.0.1, unless another run is named;
-release 1.1's differences, the 1.125 GHz grade's (release 1.2) and the
-compact derivative's (release 1.3) are in the last three sections. Run
-r18 built the block twice from fresh clones of the release commit and
-signed off one of the two builds, which are equal.
+r32, the layout of release 1.0.1 from the RTL with the sweep pairing mend
+(commit 643b326), unless another run is named. The differences of release
+1.1, of the 1.125 GHz grade (release 1.2) and of the compact derivative
+(release 1.3) are in the last three sections. Run r18, the release run of
+release 1.0.1 before the mend, built the block twice from fresh clones of
+the release commit and signed off one of the two builds, which are equal.
 
 Pins
 ----
@@ -61,21 +62,21 @@ scan shift the clock runs at 100 MHz.
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 240.1 ps
+     - 238.5 ps
      - not reported
-     - 160.5 ps
+     - 155.9 ps
    * - Skew over all sinks (limit 80 ps)
-     - 59.0 ps
+     - 60.1 ps
      - not reported
-     - 48.8 ps
+     - 46.2 ps
    * - Mean arrival at the registers
-     - 204.5 ps
-     - 155.3 ps
-     - 128.9 ps
-   * - Spread of the 374 port registers about the mean (limit 47.1 ps)
-     - 15.1 ps
-     - 13.5 ps
-     - 14.8 ps
+     - 204.4 ps
+     - 155.0 ps
+     - 128.4 ps
+   * - Spread of the 373 port registers about the mean (limit 47.1 ps)
+     - 14.2 ps
+     - 11.3 ps
+     - 9.9 ps
 
 Insertion delay and skew are the project's clock report (``make
 clock-report``) over flops, clock gates and SRAMs. The arrivals and the
@@ -92,7 +93,7 @@ Reset
   units reset.
 - After reset the mask macros are cleared, and both spectrum ports stay
   closed until that ends (Phlox-SED interface, Reset, gives the cycle). In
-  the four-state reset simulation of run r18 both ``tready`` outputs first
+  the four-state reset simulation of run r32 both ``tready`` outputs first
   rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
@@ -164,39 +165,39 @@ The SoC may use what is left beyond that for its own clock offsets.
      - SS (ps)
      - FF (ps)
    * - ``obs_tdata``, ``ref_tdata``
-     - +104.9
-     - +46.0
+     - +89.7
+     - +38.2
    * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
-     - +105.6
-     - +48.5
+     - +91.7
+     - +41.9
    * - ``rpt_tready``
-     - +114.7
-     - +53.7
+     - +97.2
+     - +44.9
    * - ``rst_n``
-     - +101.6
-     - +50.2
+     - +104.0
+     - +48.4
    * - ``scan_in``
-     - +99.3
-     - +46.9
+     - +94.5
+     - +42.4
    * - ``obs_tready``, ``ref_tready``
-     - +147.3
-     - +75.2
+     - +142.2
+     - +71.4
    * - ``rpt_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +107.2
-     - +52.9
+     - +104.6
+     - +53.0
    * - ``scan_out``
-     - +88.0
-     - +40.4
+     - +96.7
+     - +45.2
 
 Scan
 ----
 
 - ``scan_en`` is the shift enable and the clock-gate test enable. Hold it
   low in the functional mode.
-- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 has 723
-  flops and chains 1 to 7 have 724. The flops have only an inverted output,
-  so chain 0 inverts a pattern and the others do not. Every chain shifted
-  clean in the gate-level shift simulation of run r18.
+- Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+  have 724 flops and chain 7 has 725. The flops have only an inverted
+  output, so chain 7 inverts a pattern and the others do not. Every chain
+  shifted clean in the gate-level shift simulation of run r32.
 - The SRAMs are in no chain and are not written during shift.
 
 Power
@@ -210,7 +211,7 @@ Power
 - On the workload run at TT the block draws 53.9 mW, of which 37.5 mW is
   the SRAMs'.
 - With the straps fed at the block's pins, the static drop inside the block
-  was 2.35% on ``VDD`` and 2.72% on ``VSS``, within the 3% budget per rail,
+  was 1.99% on ``VDD`` and 2.61% on ``VSS``, within the 3% budget per rail,
   which the SoC's own drop adds to.
 
 Layers
@@ -241,8 +242,8 @@ checks that each committed copy equals the one just built (Liberty figures
 within 1%). Two builds of one commit from empty build folders give the
 same layout and the same views (run record r18), so a fresh ``make
 signoff`` passes that check. The views must be committed again after every
-change to the layout. The copies now in ``views/`` come from run r17's
-build, and run r18 built them again from the release commit.
+change to the layout. The copies now in ``views/`` come from run r32's
+build.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +324,8 @@ analysis. Each number has its derivation in a comment.
 
 ``make views`` reads each SDC back with the block's netlist and SPEF at its
 corner. It loads without a warning, and every port group's worst slack
-moves against the block's own SDC by the same amount, +16.3 ps on inputs
-and -16.3 ps on outputs at SS, 11.4 ps at TT and 9.2 ps at FF (each
+moves against the block's own SDC by the same amount, +15.6 ps on inputs
+and -15.6 ps on outputs at SS, 11.7 ps at TT and 9.2 ps at FF (each
 within 0.1 ps). That amount is
 the distance between the mean arrival and the arrival at the reference
 register of the block's SDC. The report is ``build/flow/reports/views_sdc.txt``.
@@ -344,35 +345,35 @@ derates and without port drivers. ``make views`` fails if any of the 2,640
 figures (220 ports at three corners) is optimistic: a setup or hold below
 the block's, a late clock-to-output below the block's late one or an early
 clock-to-output above the block's early one. Each row gives the group's
-worst port, in ps, from run r18. The TT rows are in the committed file.
+worst port, in ps, from run r32. The TT rows are in the committed file.
 
 ======================  ================  ========  ========  ========  ========
 Port group              Figure            SS model  SS block  FF model  FF block
 ======================  ================  ========  ========  ========  ========
-obs_tdata               setup                 89.5      89.5      17.2      17.2
-obs_tdata               hold                  44.0      44.0      42.5      42.5
-obs_tvalid/tlast/tuser  setup                 72.2      72.2      13.1      13.1
-obs_tvalid/tlast/tuser  hold                  37.9      37.9      49.9      49.9
-obs_tready              clk-to-out late      556.9     556.9     330.2     330.2
-obs_tready              clk-to-out early     308.1     308.1     186.3     186.3
-ref_tdata               setup                 68.0      68.0      18.9      18.9
-ref_tdata               hold                  43.9      43.8      51.5      51.5
-ref_tvalid/tlast        setup                294.3     294.3     170.1     170.1
-ref_tvalid/tlast        hold                  41.8      41.8      42.6      42.6
-ref_tready              clk-to-out late      598.8     598.8     366.1     366.0
-ref_tready              clk-to-out early     341.6     341.6     207.8     207.8
-rpt_tready              setup                201.8     201.8     101.0     101.0
-rpt_tready              hold                  44.8      44.8      47.6      47.6
-rpt_tdata               clk-to-out late      341.9     341.9     204.1     204.1
-rpt_tdata               clk-to-out early     289.5     289.6     176.8     176.8
-rpt_tvalid/tlast/tuser  clk-to-out late      334.5     334.5     200.2     200.2
-rpt_tvalid/tlast/tuser  clk-to-out early     291.9     291.9     173.3     173.3
-rst_n                   setup                 57.6      57.6      15.4      15.4
-rst_n                   hold                  58.2      58.1      53.6      53.6
-scan_in                 setup                 19.2      19.2     -10.6     -10.6
-scan_in                 hold                  50.4      50.4      52.5      52.5
-scan_out                clk-to-out late      305.9     305.9     189.2     189.2
-scan_out                clk-to-out early     283.9     283.9     158.4     158.4
+obs_tdata               setup                 66.0      66.0      18.6      18.6
+obs_tdata               hold                  64.9      64.9      65.3      65.3
+obs_tvalid/tlast/tuser  setup                294.8     294.8     159.7     159.7
+obs_tvalid/tlast/tuser  hold                  58.9      58.9      50.6      50.6
+obs_tready              clk-to-out late      539.2     539.2     313.2     313.2
+obs_tready              clk-to-out early     301.7     301.7     184.3     184.3
+ref_tdata               setup                 90.7      90.7      17.2      17.2
+ref_tdata               hold                  44.5      44.5      54.3      54.3
+ref_tvalid/tlast        setup                290.7     290.7     163.3     163.3
+ref_tvalid/tlast        hold                  44.8      44.8      47.6      47.6
+ref_tready              clk-to-out late      553.5     553.5     322.2     322.2
+ref_tready              clk-to-out early     330.4     330.4     200.3     200.3
+rpt_tready              setup                139.2     139.2      82.4      82.4
+rpt_tready              hold                  77.0      77.0      61.8      61.8
+rpt_tdata               clk-to-out late      331.4     331.4     198.3     198.3
+rpt_tdata               clk-to-out early     281.4     281.4     171.5     171.5
+rpt_tvalid/tlast/tuser  clk-to-out late      335.0     335.0     200.8     200.8
+rpt_tvalid/tlast/tuser  clk-to-out early     286.4     286.4     173.7     173.7
+rst_n                   setup                 11.1      11.1      -8.6      -8.6
+rst_n                   hold                  47.6      47.6      45.2      45.2
+scan_in                 setup                 16.6      16.6     -17.4     -17.4
+scan_in                 hold                  57.6      57.6      58.8      58.8
+scan_out                clk-to-out late      321.8     321.8     186.8     186.8
+scan_out                clk-to-out early     285.9     285.9     168.3     168.3
 ======================  ================  ========  ========  ========  ========
 
 Every figure of the models lies within 0.1 ps of the block's, on the safe
@@ -406,7 +407,7 @@ timing views of release 1.1 are therefore its own, in ``eco/views/``: the six
 Liberty models, the six SDC files and the port timing table, written by
 ``make eco-views`` into ``build/eco/views`` in the same way as release
 1.0.1's. Release 1.1's mean clock arrival is 204.1, 154.8 and 128.4 ps at SS, TT
-and FF (204.5, 155.3 and 128.9 ps in release 1.0.1), and the hand-off SDC
+and FF (204.4, 155.0 and 128.4 ps in release 1.0.1, run r32), and the hand-off SDC
 files differ from release 1.0.1's only in the budgets that count from it. In release 1.1's port timing table every model figure also lies on
 the safe side of the block's (run r19).
 

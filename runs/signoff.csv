@@ -2,19 +2,19 @@ name,figure,value
 phlox_sed,bench_cycles_per_pair,2112
 phlox_sed,bench_latency_cycles,18
 phlox_sed,bench_sorter_depth,48
-phlox_sed,cell_area_um2,6281.27
+phlox_sed,cell_area_um2,6303.75
 phlox_sed,core_area_um2,27082.6
 phlox_sed,cycles_per_pair_less_depth,2064
 phlox_sed,die_area_um2,28553.5
 phlox_sed,excepted_endpoints,0
 phlox_sed,exceptions,2
-phlox_sed,hold_slack_ns,0.008693
+phlox_sed,hold_slack_ns,0.009571
 phlox_sed,period_ns,0.941
-phlox_sed,power_mw,53.8681
-phlox_sed,setup_slack_ns,0.036202
-phlox_sed,synth_cells,42684
-phlox_sed,timed_endpoints,26345
-phlox_sed,wire_length_um,230408
+phlox_sed,power_mw,53.9416
+phlox_sed,setup_slack_ns,0.042173
+phlox_sed,synth_cells,43189
+phlox_sed,timed_endpoints,26327
+phlox_sed,wire_length_um,231723
 phlox_sed_1125,bench_cycles_per_pair,2112
 phlox_sed_1125,bench_latency_cycles,18
 phlox_sed_1125,bench_sorter_depth,48

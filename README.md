@@ -28,10 +28,11 @@ working build. Release
 PASS, but its own clock report misses the specification's skew (90.3 ps
 at SS against 80 ps), so it is to be laid out again with the corrected
 clock balance, and `compact/views/` still holds the views of commit
-cf402e6. Release 1.0.1's first layout moved its scan pins and was set aside; its
-second layout, with the scan pins held at its pin view, and release 1.1's
-ECO on it are not recorded at this commit, so `views/` and `eco/views/`
-still hold the views of commit cf402e6. No release run from a clean checkout has been
+cf402e6. Release 1.0.1's first layout moved its scan pins and was set
+aside. Its second layout, with the scan pins held at its pin view, gives
+SIGNOFF PASS with every own check passing, and `views/` holds its views.
+Release 1.1's ECO on it is not recorded at this commit, so `eco/views/`
+still holds the views of commit cf402e6. No release run from a clean checkout has been
 made of the mended RTL. Before the mend, the release run r30 signed off all
 four releases at commit cf402e6, with every own check passing and
 `--release` on release 1.3.**
@@ -64,8 +65,8 @@ the checks in scan shift), and gives 43,196 cells (43,224 with release
 
 ## Targets and results
 
-Each figure names its release. Release 1.0.1's come from its release run
-r18 (commit e892f3f), release 1.1's from the ECO's sign-off in run r19,
+Each figure names its release. Release 1.0.1's come from run r32, the
+layout of the mended RTL on the working build, release 1.1's from the ECO's sign-off in run r19,
 which run r20 repeated from a clean checkout, and release 1.2's (the
 1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
 452 and 479 ps) from its sign-off in run r32, of the mended RTL, and release 1.3's (the
@@ -74,34 +75,34 @@ compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 34 ps) from its sign-off in run r28 on the working build at commit
 10214a1. The release run r30 at commit cf402e6 rebuilt releases 1.0.1,
 1.1 and 1.3 from an empty folder equal to those runs and signed each off
-again, release 1.3 with `--release`. Columns of run r18, r19 and r28 are of
+again, release 1.3 with `--release`. Columns of runs r19 and r28 are of
 the RTL before the mend.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +36.2 ps at SS | +41.7 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r18, r19, r32, r28 |
-| Hold | every corner | +24.4 ps at SS, +14.8 ps at TT, +8.7 ps at FF | +24.2, +14.6, +7.4 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r18, r19, r32, r28 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +88.0 ps at SS, +40.4 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r18, r19, r32, r28 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 240.1 / 59.0 ps at SS, 160.5 / 48.8 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r18, r19, r32, r28, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.5 ps at SS, 155.3 ps at TT, 128.9 ps at FF | 204.1, 154.8, 128.4 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r18, r19, r32, r28 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r18, r19, r32, r28, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r18, r19, r32, r28 |
-| Static IR drop | 3% per rail | 2.35% VDD, 2.72% VSS | 2.33% VDD, 2.72% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r18, r19, r32, r28 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r18, r19, r32, r28 |
-| DRC | no class beyond a stock block's | none, in three draws of windows | none, in the default draw | none, in the default draw | none, in the default draw | r18, r19, r32, r28 |
-| SLVT share | at most 35% of cells | 20.6% | 20.6% | 21.0% | 20.6% | r18, r19, r32, r28, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r18, r19, r32, r28 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r18, r19, r32, r28 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,753 placed, 6,281 um2, 57.3% of the core; 42,684 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r18, r19, r32, r28 |
-| Scan chains | eight, near-equal | 723 or 724 flops; every chain shifts clean at gate level | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r18, r19, r32, r28, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r18, r19, r32, r28, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r18, r19, r32, r28 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r18, r19, r32, r28 |
-| Repeatable build | two builds of one commit equal | equal at every stage, in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal, in both builds | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r18, r19, r32, r28 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r18, r19, r32, r28, `make views`, `make eco-views` |
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +41.7 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r32, r19, r32, r28 |
+| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +24.2, +14.6, +7.4 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r32, r19, r32, r28 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r32, r19, r32, r28 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r32, r19, r32, r28, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 204.1, 154.8, 128.4 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r32, r19, r32, r28 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r32, r19, r32, r28, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r19, r32, r28 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 2.33% VDD, 2.72% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r32, r19, r32, r28 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r19, r32, r28 |
+| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r19, r32, r28 |
+| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 20.6% | r32, r19, r32, r28, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r19, r32, r28 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r19, r32, r28 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r32, r19, r32, r28 |
+| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r19, r32, r28, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r19, r32, r28, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 99.2% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r32, r19, r32, r28 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r32, r19, r32, r28 |
+| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r19, r32, r28 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r19, r32, r28, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r18, r19, r32, r28 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r32, r19, r32, r28 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -115,7 +116,10 @@ cycles between two pairs (Phlox-SED interface, Throughput).
 
 ### What release 1.0.1 checked and what it did not
 
-The release run judged every group of the sign-off command in both modes:
+Run r32 judged every group below on the mended layout, in one build, and
+ran the same own checks. The DRC draws, the repeatability and the router
+markers below are of the release run r18 of the RTL before the mend. The
+release run judged every group of the sign-off command in both modes:
 the testbench on the RTL and the gate-level netlist, coverage and mutants,
 equivalence of the RTL, the synthesized netlist and the layout netlist,
 clock-domain crossings, setup and hold at SS, TT and FF with extracted
@@ -402,9 +406,9 @@ derivative's clock balance took a net that feeds tree buffers for a leaf;
 `clock_balance.tcl` now skips such nets, which was tried at the tree stage
 only.
 Release 1.0.1's first layout moved its scan pins, so its place-detail
-stage now puts them back at the committed pin view, as the grade's does;
-its layout with the pins held, and release 1.1's ECO on it, are not
-recorded at this commit.
+stage now puts them back at the committed pin view, as the grade's does.
+Its layout with the pins held is signed off (run r32). Release 1.1's ECO
+on it is not recorded at this commit.
 
 ## Layout of the repository
 
@@ -570,11 +574,10 @@ known and left as they are:
   `runs/signoff.csv` are those of commit cf402e6, so `make signoff` at this
   commit rebuilds the derivative with the correction, and its sign-off
   there fails on the committed views until a new layout's are committed.
-- Releases 1.0.1 and 1.1 have no recorded layout of the mended RTL at this
-  commit. `views/`, `eco/views/`, their rows of `runs/signoff.csv` and
-  release 1.1's frozen table are those of commit cf402e6, so their
-  sign-offs in `make signoff` at this commit fail until new views are
-  committed.
+- Release 1.1 has no recorded ECO on the mended release 1.0.1 at this
+  commit. `eco/views/` and its rows of `runs/signoff.csv` are those of
+  commit cf402e6, so its sign-off in `make signoff` at this commit fails
+  until new views are committed.
 - No run enters the mended drop's `OBS_SEEK_PACKET` state, which holds a
   packet of more than one beat among the dropped beats to its `tlast`:
   `pairing_packet` puts a one-beat packet there. Coverage counts the branch
@@ -625,10 +628,10 @@ known and left as they are:
   `write_timing_model`'s slopes, which leave out the derates, so they are
   estimates there (integration notes, section Port timing of the models).
 - The port hold repair puts two hold buffers ahead of every load of
-  `rpt_tready`, whose path into the obs port's stall register is the
-  block's worst setup path, +36.2 ps at SS (run r18).
-- The static drop on VSS is 2.72% against 3%, at a clock leaf buffer at
-  (35.3, 114.5) um under the macro row (run r18).
+  `rpt_tready`. The block's worst setup path is `obs_tvalid` into a stall
+  copy, +42.2 ps at SS (run r32).
+- The static drop on VSS is 2.61% against 3%, at a hold buffer of the mask
+  unit at (126.2, 104.8) um (run r32).
 - The ECO stage keeps an incremental global route, which gave equal
   database files in every run seen but is not shown to repeat by
   construction; the route stage's incremental global route did not (run
