@@ -36,7 +36,8 @@ still holds the views of commit cf402e6. No release run from a clean checkout ha
 made of the mended RTL. Before the mend, the release run r30 signed off all
 four releases at commit cf402e6, with every own check passing and
 `--release` on release 1.3.**
-`signoff/pending` is empty. Run r26 had left the next state of 23 spare
+`signoff/pending` lists the derivative's two own-check misses of run r32
+(section Open items). Run r26 had left the next state of 23 spare
 flops undecided behind clock gates; from run r27 the spare flops stay on
 the root clock net, where the equivalence check proves them (section
 Release 1.3).
@@ -563,7 +564,8 @@ release run r30's detailed routes (eight threads) beside it. With the machine to
 
 ## Open items
 
-`signoff/pending` is empty, and there is no `tb/pending`. These points are
+`signoff/pending` holds the derivative's clock skew and port hold misses
+of run r32, and there is no `tb/pending`. These points are
 known and left as they are:
 
 - Release 1.3 has no layout of the mended RTL that passes its own checks:
