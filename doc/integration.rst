@@ -406,10 +406,11 @@ new cells, so the clock arrivals and the port timing move by a few ps. The
 timing views of release 1.1 are therefore its own, in ``eco/views/``: the six
 Liberty models, the six SDC files and the port timing table, written by
 ``make eco-views`` into ``build/eco/views`` in the same way as release
-1.0.1's. Release 1.1's mean clock arrival is 204.1, 154.8 and 128.4 ps at SS, TT
-and FF (204.4, 155.0 and 128.4 ps in release 1.0.1, run r32), and the hand-off SDC
-files differ from release 1.0.1's only in the budgets that count from it. In release 1.1's port timing table every model figure also lies on
-the safe side of the block's (run r19).
+1.0.1's. In run r32 release 1.1's mean clock arrival is 203.4, 154.4 and
+128.1 ps at SS, TT and FF (204.4, 155.0 and 128.4 ps in release 1.0.1), and
+the hand-off SDC files differ from release 1.0.1's only in the budgets
+that count from it. In release 1.1's port timing table every model figure
+also lies on the safe side of the block's (0 of 2,640 optimistic).
 
 Release 1.2: the 1.125 GHz grade
 --------------------------------

@@ -7,8 +7,8 @@ sweep pairing mend, on the working build at eight threads, from the clock
 tree databases of run r31. Release 1.0.1 was routed once, found to have
 moved its scan pins, and laid out again from placement with its scan pins
 held (section Release 1.0.1's scan pins).
-The second layout of release 1.0.1 is signed off. Release 1.1's ECO on it
-is not part of this record yet.
+The second layout of release 1.0.1 is signed off, and release 1.1's ECO on
+it passes every check but the goal on rerouted nets.
 
 .. code-block:: text
 
@@ -242,6 +242,32 @@ placement, with the scan pins held.
 .. image:: r32_units.png
 
 .. image:: r32_routed.png
+
+Release 1.1: one goal missed
+----------------------------
+
+The ECO of release 1.1 (``make eco-layout``) ran on the second layout of
+release 1.0.1. The cone and the removed cells are those of run r19, under
+the same names, so the ``[frozen]`` except list stands as it was.
+
+.. code-block:: text
+
+   cones: 40 cells added, 8 removed, 40 nets of the release database touched
+   rerouting 281 nets: 80 new or changed, 197 near a new cell, 4 with a non-default rule
+   detailed route: 0 DRC violations left by the router
+   after the ECO, OpenRCX, ss setup 36.7 ps (TNS 0.0), hold 30.1 ps, ff hold 10.0 ps
+   eco-layout: done in 1909 s
+   FAIL  goals        5 of 6 items passed
+         nets_rerouted fail 280 (at most 263)
+   SIGNOFF FAIL phlox_sed_eco1 (not signed off): 29 passed; failed: goals
+
+Every other group passed, the frozen table included: setup +42.0 ps at SS,
+hold +30.1, +16.8 and +10.0 ps, drop 1.99% and 2.61%, port-path hold +88.5
+ps at SS and +36.9 ps at FF, skew 60.1 ps at SS. In run r19 the same plan
+routed 263 nets, 179 of them near a new cell. The new database has more
+wires beside the new cells, so the neighbour set grew by 18. The goal is
+the ECO plan's figure and was not raised. The miss stands in
+``signoff/pending``.
 
 Tests of the mend
 -----------------

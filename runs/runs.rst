@@ -361,7 +361,8 @@ r32), and later sign-off runs are compared with it.
      - layouts of the mend on the working build: the grade signed off; the
        derivative's sign-off passed but its own clock check failed (skew
        90.3 ps); release 1.0.1's first route set aside for moved scan pins,
-       its second, with the pins held, signed off (+42.2 ps)
+       its second, with the pins held, signed off (+42.2 ps); release 1.1's
+       ECO on it 280 nets rerouted against the goal of 263
      - +47.7
      - 0
      - +9.3

@@ -50,16 +50,16 @@ phlox_sed_compact,wire_length_um,243608
 phlox_sed_eco1,bench_cycles_per_pair,2112
 phlox_sed_eco1,bench_latency_cycles,18
 phlox_sed_eco1,bench_sorter_depth,48
-phlox_sed_eco1,cell_area_um2,6283.89
+phlox_sed_eco1,cell_area_um2,6306.37
 phlox_sed_eco1,core_area_um2,27082.6
 phlox_sed_eco1,cycles_per_pair_less_depth,2064
 phlox_sed_eco1,die_area_um2,28553.5
 phlox_sed_eco1,excepted_endpoints,0
 phlox_sed_eco1,exceptions,2
-phlox_sed_eco1,hold_slack_ns,0.007432
+phlox_sed_eco1,hold_slack_ns,0.009996
 phlox_sed_eco1,period_ns,0.941
-phlox_sed_eco1,power_mw,53.2567
-phlox_sed_eco1,setup_slack_ns,0.04168
-phlox_sed_eco1,synth_cells,42719
-phlox_sed_eco1,timed_endpoints,26345
-phlox_sed_eco1,wire_length_um,230587
+phlox_sed_eco1,power_mw,53.321
+phlox_sed_eco1,setup_slack_ns,0.041993
+phlox_sed_eco1,synth_cells,43224
+phlox_sed_eco1,timed_endpoints,26327
+phlox_sed_eco1,wire_length_um,231881

@@ -31,13 +31,14 @@ clock balance, and `compact/views/` still holds the views of commit
 cf402e6. Release 1.0.1's first layout moved its scan pins and was set
 aside. Its second layout, with the scan pins held at its pin view, gives
 SIGNOFF PASS with every own check passing, and `views/` holds its views.
-Release 1.1's ECO on it is not recorded at this commit, so `eco/views/`
-still holds the views of commit cf402e6. No release run from a clean checkout has been
+Release 1.1's ECO on it passes every check but one goal, 280 nets
+rerouted against the plan's 263, which stands in `signoff/pending`, and
+`eco/views/` holds its views. No release run from a clean checkout has been
 made of the mended RTL. Before the mend, the release run r30 signed off all
 four releases at commit cf402e6, with every own check passing and
 `--release` on release 1.3.**
-`signoff/pending` lists the derivative's two own-check misses of run r32
-(section Open items). Run r26 had left the next state of 23 spare
+`signoff/pending` lists the derivative's two own-check misses and release
+1.1's rerouted-net goal of run r32 (section Open items). Run r26 had left the next state of 23 spare
 flops undecided behind clock gates; from run r27 the spare flops stay on
 the root clock net, where the equivalence check proves them (section
 Release 1.3).
@@ -67,43 +68,42 @@ the checks in scan shift), and gives 43,196 cells (43,224 with release
 ## Targets and results
 
 Each figure names its release. Release 1.0.1's come from run r32, the
-layout of the mended RTL on the working build, release 1.1's from the ECO's sign-off in run r19,
-which run r20 repeated from a clean checkout, and release 1.2's (the
+layout of the mended RTL on the working build, release 1.1's from the ECO
+on that database in the same run, and release 1.2's (the
 1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
 452 and 479 ps) from its sign-off in run r32, of the mended RTL, and release 1.3's (the
 compact derivative, against its own limits: a die of 184.99 to 185.01 um by
 123.29 to 123.31 um and at most 22,811 um2, port hold margins of 40 and
 34 ps) from its sign-off in run r28 on the working build at commit
-10214a1. The release run r30 at commit cf402e6 rebuilt releases 1.0.1,
-1.1 and 1.3 from an empty folder equal to those runs and signed each off
-again, release 1.3 with `--release`. Columns of runs r19 and r28 are of
-the RTL before the mend.
+10214a1, which the release run r30 at commit cf402e6 rebuilt equal from
+an empty folder and signed off with `--release`. Release 1.3's column is
+of the RTL before the mend.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +41.7 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r32, r19, r32, r28 |
-| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +24.2, +14.6, +7.4 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r32, r19, r32, r28 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +86.7 ps at SS, +40.8 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r32, r19, r32, r28 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 241.2 / 59.9 ps at SS, 161.0 / 50.0 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r32, r19, r32, r28, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 204.1, 154.8, 128.4 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r32, r19, r32, r28 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r32, r19, r32, r28, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r19, r32, r28 |
-| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 2.33% VDD, 2.72% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r32, r19, r32, r28 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r19, r32, r28 |
-| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r19, r32, r28 |
-| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 20.6% | r32, r19, r32, r28, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r19, r32, r28 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r19, r32, r28 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,785 placed, 6,284 um2; 42,719 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r32, r19, r32, r28 |
-| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r19, r32, r28, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r19, r32, r28, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 99.2% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r32, r19, r32, r28 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r32, r19, r32, r28 |
-| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | the clean build of r20 equals r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r19, r32, r28 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r19, r32, r28, `make views`, `make eco-views` |
-| ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 262 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r32, r19, r32, r28 |
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +42.0 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r32, r32, r32, r28 |
+| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +30.1, +16.8, +10.0 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r32, r32, r32, r28 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +88.5 ps at SS, +36.9 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r32, r32, r32, r28 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 237.8 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r32, r32, r32, r28, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 203.4, 154.4, 128.1 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r32, r32, r32, r28 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r32, r32, r32, r28, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r32, r32, r28 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 1.99% VDD, 2.61% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r32, r32, r32, r28 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r32, r32, r28 |
+| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r32, r32, r28 |
+| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 20.6% | r32, r32, r32, r28, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r32, r32, r28 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r32, r32, r28 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,898 placed, 6,306 um2; 43,224 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r32, r32, r32, r28 |
+| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r32, r32, r28, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r32, r32, r28, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 98.8% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r32, r32, r32, r28 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r32, r32, r32, r28 |
+| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | not shown for run r32's ECO; the clean build of r20 equalled r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r32, r32, r28 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r32, r32, r28, `make views`, `make eco-views` |
+| ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 280 nets rerouted (goals 40, 8, 263: the net count missed, see Open items) | not an ECO | not an ECO | r19 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r32, r32, r32, r28 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -202,7 +202,10 @@ The change is a functional ECO on the routed final database of release
 
 The ECO added 40 cells, removed 8 and routed 262 nets again, and `signoff
 run signoff/phlox_sed_eco1.toml` gave SIGNOFF PASS with the layout netlist
-proved equivalent to the patched netlist and the patched RTL (run r19).
+proved equivalent to the patched netlist and the patched RTL (run r19). On
+the mended release 1.0.1 (run r32) the same cone added 40 cells, removed
+the same 8 and routed 280 nets again. Every check passed but that goal,
+with setup +42.0 ps at SS and hold +10.0 ps at FF.
 The release 1.1 ECO plan and the design review's rows E1 to E11 give the
 plan, its review and the tests. Release 1.1's views are in `eco/views/`
 (Liberty, SDC and port timing); its LEF and pin order are release 1.0.1's
@@ -408,8 +411,8 @@ derivative's clock balance took a net that feeds tree buffers for a leaf;
 only.
 Release 1.0.1's first layout moved its scan pins, so its place-detail
 stage now puts them back at the committed pin view, as the grade's does.
-Its layout with the pins held is signed off (run r32). Release 1.1's ECO
-on it is not recorded at this commit.
+Its layout with the pins held is signed off (run r32), and release 1.1's
+ECO on it passes every check but the goal on rerouted nets.
 
 ## Layout of the repository
 
@@ -565,7 +568,8 @@ release run r30's detailed routes (eight threads) beside it. With the machine to
 ## Open items
 
 `signoff/pending` holds the derivative's clock skew and port hold misses
-of run r32, and there is no `tb/pending`. These points are
+and release 1.1's rerouted-net goal of run r32, and there is no
+`tb/pending`. These points are
 known and left as they are:
 
 - Release 1.3 has no layout of the mended RTL that passes its own checks:
@@ -576,10 +580,11 @@ known and left as they are:
   `runs/signoff.csv` are those of commit cf402e6, so `make signoff` at this
   commit rebuilds the derivative with the correction, and its sign-off
   there fails on the committed views until a new layout's are committed.
-- Release 1.1 has no recorded ECO on the mended release 1.0.1 at this
-  commit. `eco/views/` and its rows of `runs/signoff.csv` are those of
-  commit cf402e6, so its sign-off in `make signoff` at this commit fails
-  until new views are committed.
+- Release 1.1's ECO on the mended release 1.0.1 routed 280 nets again
+  against the plan's 263 (run r32). The cone, the 40 cells added and the 8
+  removed are those of run r19, but more wires of the new database lie
+  near the new cells (197 against 179). The goal stands, and the miss is
+  listed in `signoff/pending`.
 - No run enters the mended drop's `OBS_SEEK_PACKET` state, which holds a
   packet of more than one beat among the dropped beats to its `tlast`:
   `pairing_packet` puts a one-beat packet there. Coverage counts the branch
