@@ -267,7 +267,11 @@ ps at SS and +36.9 ps at FF, skew 60.1 ps at SS. In run r19 the same plan
 routed 263 nets, 179 of them near a new cell. The new database has more
 wires beside the new cells, so the neighbour set grew by 18. The goal is
 the ECO plan's figure and was not raised. The miss stands in
-``signoff/pending``.
+``signoff/pending``, and the sign-off run again with that row gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN phlox_sed_eco1 (not signed off): 29 passed; open: goals
 
 Tests of the mend
 -----------------

@@ -584,7 +584,8 @@ known and left as they are:
   against the plan's 263 (run r32). The cone, the 40 cells added and the 8
   removed are those of run r19, but more wires of the new database lie
   near the new cells (197 against 179). The goal stands, and the miss is
-  listed in `signoff/pending`.
+  listed in `signoff/pending`, so release 1.1's sign-off reads SIGNOFF
+  OPEN (run r32).
 - No run enters the mended drop's `OBS_SEEK_PACKET` state, which holds a
   packet of more than one beat among the dropped beats to its `tlast`:
   `pairing_packet` puts a one-beat packet there. Coverage counts the branch
