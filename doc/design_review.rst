@@ -76,7 +76,8 @@ are in the runs table and in the README.
        boundary.
      - ``errors`` (early and late ``tlast`` on each port, then a clean
        sweep), ``resets``, ``framing`` (an early ``tlast`` on one port and a
-       late one on the other, and a packet among the dropped beats)
+       late one on the other, and packets of one and of three beats among
+       the dropped beats)
    * - R5
      - A first sweep after reset ends at beat 1000, so sweep 2 averages
        power-up contents. A partial mask write leaves most of the mask at
@@ -165,7 +166,8 @@ are in the runs table and in the README.
        beat 2047 while seeking ``tlast`` makes the other port discard one
        sweep.
      - ``errors`` (long drop), ``resets`` (both streams restarted after
-       each reset)
+       each reset), ``framing`` (packets of one and of three beats inside
+       the discarded sweep)
    * - S3
      - Nothing holds the next packet or sweep while a dump runs. A second
        dump packet is accepted during the first, and a sweep that ends early

@@ -544,7 +544,9 @@ Late ``tlast``
 Long drop
     When a port has dropped 2048 beats past its own beat 2047 while seeking
     ``tlast`` (the beat with ``tlast`` counted), the other port discards its
-    next sweep, up to and including its ``tlast``. A port that missed a
+    next sweep, up to and including its ``tlast``. A packet inside that
+    sweep is discarded with it, and only the sweep's ``tlast`` ends the
+    discard. A port that missed a
     whole ``tlast`` is so paired again with the sweep that the FFT engine
     sent with it. ``SWEEP_DISCARDED`` is set in the next summary. One sweep
     is discarded for every 2048 beats dropped past beat 2047.

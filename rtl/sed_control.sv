@@ -63,7 +63,8 @@ module sed_control #(
     OBS_PACKET,
     OBS_SEEK,
     OBS_SEEK_PACKET,
-    OBS_DISCARD
+    OBS_DISCARD,
+    OBS_DISCARD_PACKET
   } obs_state_t;
 
   typedef enum logic [1:0] {
@@ -142,6 +143,7 @@ module sed_control #(
   logic obs_drop;
   logic ref_drop;
   logic obs_seek_packet;
+  logic obs_discard_packet;
   logic obs_drop_counted;
   logic ref_drop_counted;
   logic obs_discard_start;
@@ -169,7 +171,7 @@ module sed_control #(
   assign packet_beat  = packet_start | (active & (obs_state == OBS_PACKET) & obs_valid);
 
   assign obs_drop = active & obs_valid & ((obs_state == OBS_SEEK) | (obs_state == OBS_SEEK_PACKET)
-                                         | (obs_state == OBS_DISCARD));
+                                         | (obs_state == OBS_DISCARD) | (obs_state == OBS_DISCARD_PACKET));
   assign ref_drop = active & ref_valid & ((ref_state == REF_SEEK) | (ref_state == REF_DISCARD));
 
   // A port that drops after an early tlast is still in its own sweep up to
@@ -180,6 +182,11 @@ module sed_control #(
                                         | ((obs_state == OBS_SEEK) & ~obs_past_end & obs_user));
   assign obs_drop_counted = obs_drop & (obs_state == OBS_SEEK) & (obs_past_end | ~obs_user);
   assign ref_drop_counted = ref_drop & (ref_state == REF_SEEK);
+
+  // A packet inside a discarded sweep is discarded to its own tlast, and
+  // only the sweep's tlast ends the discard.
+  assign obs_discard_packet = obs_drop & ((obs_state == OBS_DISCARD_PACKET)
+                                          | ((obs_state == OBS_DISCARD) & obs_user));
 
   assign obs_discard_start = active & (obs_state == OBS_IDLE) & (obs_discards != 2'd0)
                            & obs_valid & ~obs_user;
@@ -213,6 +220,8 @@ module sed_control #(
       obs_state_next = obs_last ? OBS_IDLE : OBS_DISCARD;
     end else if (obs_seek_packet) begin
       obs_state_next = obs_last ? OBS_SEEK : OBS_SEEK_PACKET;
+    end else if (obs_discard_packet) begin
+      obs_state_next = obs_last ? OBS_DISCARD : OBS_DISCARD_PACKET;
     end else if (obs_drop && obs_last) begin
       obs_state_next = OBS_IDLE;
     end

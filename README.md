@@ -375,7 +375,8 @@ signoff run signoff/phlox_sed_compact.toml --release  # release 1.3
 
 ## Sweep pairing and the checks in scan shift
 
-Every release has the RTL of commit 643b326 for these two points.
+Every release has this RTL for three points of the framing rules and the
+checks in scan shift.
 
 - After an early `tlast` on one port, the other port drops the rest of its
   own sweep up to its beat 2047 as part of that sweep. A packet among those
@@ -385,23 +386,32 @@ Every release has the RTL of commit 643b326 for these two points.
   port's count at its own next beat and keeps a flag for the beats past
   its beat 2047, and the observation port has a state for a packet among
   the dropped beats.
+- A packet inside a sweep that the observation port discards after a long
+  drop on the reference port is discarded with it, and only the sweep's
+  `tlast` ends the discard. The observation port has a state for it, the
+  eighth of its three-bit encoding.
 - The RTL's assertions describe the functional mode. Each unit's
   `checks_armed`, which only the assertions read, is cleared while
   `scan_en` is high and set again by the next reset.
 
-`tb/sweep_pairing_bench.patch` takes the model to this rule and adds the
-runs `pairing_late` (an early `tlast` on beat 10 of the observation port
-and a late one on beat 2067 of the reference port, then four sweeps with
-equal spectra on both ports), `pairing_packet` (an early reference `tlast`,
-and a register-write packet after observation beat 500) and `shift_reset`
-(four scan shifts of 1 to 2,000 cycles with every other input random, each
-followed by a reset of four cycles and checked traffic), and `framing`,
-which runs the three in turn and which every release's design file lists.
-The locked testbench and release 1.1's bench patch stay as they are. `make
-bench-src` applies the patch to a copy in `build/bench` for release 1.0.1,
-and `make eco-src` applies it after the `eco/` patches for the other
-releases. Run record r32 gives the runs of these tests on the RTL before
-and after commit 643b326.
+`tb/sweep_pairing_bench.patch` takes the model to these rules and adds
+these runs:
+
+| Run | Input | Before the mend |
+|---|---|---|
+| `pairing_late` | an early `tlast` on beat 10 of the observation port and a late one on beat 2067 of the reference port, then four sweeps with equal spectra on both ports | fails |
+| `pairing_packet` | an early reference `tlast`, and a one-beat register-write packet after observation beat 500 | fails |
+| `seek_packet_long` | as `pairing_packet` with a three-beat packet, which enters the drop's packet state | not run before the drop's mend; passes before the discard's |
+| `discard_packet` | a sweep without reference `tlast`, so the reference port drops 2048 beats past its beat 2047, and a one-beat packet after beat 500 of the observation sweep that is then discarded | fails |
+| `discard_packet_long` | as `discard_packet` with a three-beat packet, which enters the discard's packet state | fails |
+| `shift_reset` | four scan shifts of 1 to 2,000 cycles with every other input random, each followed by a reset of four cycles and checked traffic | fails |
+
+`framing` runs them in turn, each after a reset, and every release's
+design file lists it. "Before the mend" is the RTL without the change of
+that row's rule. The locked testbench and release 1.1's bench patch stay as
+they are. `make bench-src` applies the patch to a copy in `build/bench` for
+release 1.0.1, and `make eco-src` applies it after the `eco/` patches for
+the other releases.
 
 Run r32 laid the releases out from this RTL (section Status above and run
 record r32). Release 1.2 is signed off from it. Release 1.3's layout gave
