@@ -410,9 +410,11 @@ foreach net $signal_nets {
   }
 }
 
-# Wires on M1 to M3 within 0.1 um of a new or repaired cell are routed again
-# as well, since they can short to the new pins or block access to them.
-set halo [expr {round([dbu 0.1])}]
+# Wires on M1 to M3 that cross a new or repaired cell, or pass within one
+# 36 nm track of its outline, are routed again as well, since they can short
+# to the new pins or block access to them. A wire further out leaves the
+# cell's pins and their access vias a free track.
+set halo [expr {round([dbu 0.036])}]
 set areas {}
 foreach inst [concat $new_cells $repaired] {
   set box [$inst getBBox]
