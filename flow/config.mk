@@ -72,6 +72,15 @@ DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
 DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
 DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
 
+# CLOCK BUFFERS ON THE RAILS
+# Once the tree is built, tree buffers are moved along their rows to within
+# this distance (um) of a rail stack. A leaf buffer that release 1.0.1 left where the
+# tree builder put it dropped VSS by 3.27% (run r33), and the grade, which
+# moved them from run r22, never passed 2.7%.
+export CLOCK_BUFFER_RAIL_REACH = 6
+CTS_EXTRA_SCRIPT = flow/scripts/clock_buffer_rails.tcl
+CTS_EXTRA_SETTINGS = CLOCK_BUFFER_RAIL_REACH
+
 # ROUTING
 export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
