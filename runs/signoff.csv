@@ -18,19 +18,19 @@ phlox_sed,wire_length_um,231723
 phlox_sed_1125,bench_cycles_per_pair,2112
 phlox_sed_1125,bench_latency_cycles,18
 phlox_sed_1125,bench_sorter_depth,48
-phlox_sed_1125,cell_area_um2,6310.25
+phlox_sed_1125,cell_area_um2,6329.43
 phlox_sed_1125,core_area_um2,27082.6
 phlox_sed_1125,cycles_per_pair_less_depth,2064
 phlox_sed_1125,die_area_um2,28553.5
 phlox_sed_1125,excepted_endpoints,0
 phlox_sed_1125,exceptions,2
-phlox_sed_1125,hold_slack_ns,0.009311
+phlox_sed_1125,hold_slack_ns,0.009824
 phlox_sed_1125,period_ns,0.888
-phlox_sed_1125,power_mw,56.4361
-phlox_sed_1125,setup_slack_ns,0.047725
-phlox_sed_1125,synth_cells,43224
-phlox_sed_1125,timed_endpoints,26329
-phlox_sed_1125,wire_length_um,231442
+phlox_sed_1125,power_mw,56.528
+phlox_sed_1125,setup_slack_ns,0.065706
+phlox_sed_1125,synth_cells,43228
+phlox_sed_1125,timed_endpoints,26355
+phlox_sed_1125,wire_length_um,230401
 phlox_sed_compact,bench_cycles_per_pair,2112
 phlox_sed_compact,bench_latency_cycles,18
 phlox_sed_compact,bench_sorter_depth,48

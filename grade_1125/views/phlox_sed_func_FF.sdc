@@ -29,49 +29,49 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 124.3 ps at FF on the final layout.
+# 138.6 ps at FF on the final layout.
 
 # Spectrum ports
 # The abutting FFT engine keeps its share of the period at 941 ps (330 ps in
 # and 380 ps out), scaled to 888 ps and rounded to the tighter side.
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 312 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -max 436.3 $spectrum_inputs
-# 0 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -min 124.3 $spectrum_inputs
-# 359 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -max 234.7 [get_ports {obs_tready ref_tready}]
-# 0 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -min -124.3 [get_ports {obs_tready ref_tready}]
+# 312 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -max 450.6 $spectrum_inputs
+# 0 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -min 138.6 $spectrum_inputs
+# 359 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -max 220.4 [get_ports {obs_tready ref_tready}]
+# 0 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -min -138.6 [get_ports {obs_tready ref_tready}]
 
 # Report port
 # The bridge is far. Its budgets at 941 ps exceed the FFT engine's by 140 ps
 # in and 120 ps out, which is wire and does not scale with the clock: 312 +
 # 140 and 359 + 120 ps.
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 452 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -max 576.3 [get_ports rpt_tready]
-# 0 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -min 124.3 [get_ports rpt_tready]
-# 479 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -max 354.7 $report_outputs
-# 0 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -min -124.3 $report_outputs
+# 452 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -max 590.6 [get_ports rpt_tready]
+# 0 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -min 138.6 [get_ports rpt_tready]
+# 479 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -max 340.4 $report_outputs
+# 0 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -min -138.6 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready.
-# 452 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -max 576.3 [get_ports rst_n]
-# 0 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -min 124.3 [get_ports rst_n]
+# 452 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -max 590.6 [get_ports rst_n]
+# 0 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -min 138.6 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 452 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -max 576.3 [get_ports {scan_in[*]}]
-# 0 + 124.3 mean arrival at FF
-set_input_delay -clock core_clk -min 124.3 [get_ports {scan_in[*]}]
-# 479 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -max 354.7 [get_ports {scan_out[*]}]
-# 0 - 124.3 mean arrival at FF
-set_output_delay -clock core_clk -min -124.3 [get_ports {scan_out[*]}]
+# 452 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -max 590.6 [get_ports {scan_in[*]}]
+# 0 + 138.6 mean arrival at FF
+set_input_delay -clock core_clk -min 138.6 [get_ports {scan_in[*]}]
+# 479 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -max 340.4 [get_ports {scan_out[*]}]
+# 0 - 138.6 mean arrival at FF
+set_output_delay -clock core_clk -min -138.6 [get_ports {scan_out[*]}]

@@ -29,49 +29,49 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 198.6 ps at SS on the final layout.
+# 222.6 ps at SS on the final layout.
 
 # Spectrum ports
 # The abutting FFT engine keeps its share of the period at 941 ps (330 ps in
 # and 380 ps out), scaled to 888 ps and rounded to the tighter side.
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 312 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -max 510.6 $spectrum_inputs
-# 0 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -min 198.6 $spectrum_inputs
-# 359 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -max 160.4 [get_ports {obs_tready ref_tready}]
-# 0 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -min -198.6 [get_ports {obs_tready ref_tready}]
+# 312 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -max 534.6 $spectrum_inputs
+# 0 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -min 222.6 $spectrum_inputs
+# 359 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -max 136.4 [get_ports {obs_tready ref_tready}]
+# 0 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -min -222.6 [get_ports {obs_tready ref_tready}]
 
 # Report port
 # The bridge is far. Its budgets at 941 ps exceed the FFT engine's by 140 ps
 # in and 120 ps out, which is wire and does not scale with the clock: 312 +
 # 140 and 359 + 120 ps.
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 452 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -max 650.6 [get_ports rpt_tready]
-# 0 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -min 198.6 [get_ports rpt_tready]
-# 479 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -max 280.4 $report_outputs
-# 0 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -min -198.6 $report_outputs
+# 452 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -max 674.6 [get_ports rpt_tready]
+# 0 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -min 222.6 [get_ports rpt_tready]
+# 479 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -max 256.4 $report_outputs
+# 0 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -min -222.6 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready.
-# 452 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -max 650.6 [get_ports rst_n]
-# 0 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -min 198.6 [get_ports rst_n]
+# 452 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -max 674.6 [get_ports rst_n]
+# 0 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -min 222.6 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 452 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -max 650.6 [get_ports {scan_in[*]}]
-# 0 + 198.6 mean arrival at SS
-set_input_delay -clock core_clk -min 198.6 [get_ports {scan_in[*]}]
-# 479 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -max 280.4 [get_ports {scan_out[*]}]
-# 0 - 198.6 mean arrival at SS
-set_output_delay -clock core_clk -min -198.6 [get_ports {scan_out[*]}]
+# 452 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -max 674.6 [get_ports {scan_in[*]}]
+# 0 + 222.6 mean arrival at SS
+set_input_delay -clock core_clk -min 222.6 [get_ports {scan_in[*]}]
+# 479 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -max 256.4 [get_ports {scan_out[*]}]
+# 0 - 222.6 mean arrival at SS
+set_output_delay -clock core_clk -min -222.6 [get_ports {scan_out[*]}]

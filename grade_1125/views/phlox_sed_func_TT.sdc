@@ -29,49 +29,49 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 150.3 ps at TT on the final layout.
+# 167.9 ps at TT on the final layout.
 
 # Spectrum ports
 # The abutting FFT engine keeps its share of the period at 941 ps (330 ps in
 # and 380 ps out), scaled to 888 ps and rounded to the tighter side.
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 312 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -max 462.3 $spectrum_inputs
-# 0 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -min 150.3 $spectrum_inputs
-# 359 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -max 208.7 [get_ports {obs_tready ref_tready}]
-# 0 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -min -150.3 [get_ports {obs_tready ref_tready}]
+# 312 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -max 479.9 $spectrum_inputs
+# 0 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -min 167.9 $spectrum_inputs
+# 359 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -max 191.1 [get_ports {obs_tready ref_tready}]
+# 0 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -min -167.9 [get_ports {obs_tready ref_tready}]
 
 # Report port
 # The bridge is far. Its budgets at 941 ps exceed the FFT engine's by 140 ps
 # in and 120 ps out, which is wire and does not scale with the clock: 312 +
 # 140 and 359 + 120 ps.
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 452 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -max 602.3 [get_ports rpt_tready]
-# 0 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -min 150.3 [get_ports rpt_tready]
-# 479 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -max 328.7 $report_outputs
-# 0 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -min -150.3 $report_outputs
+# 452 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -max 619.9 [get_ports rpt_tready]
+# 0 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -min 167.9 [get_ports rpt_tready]
+# 479 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -max 311.1 $report_outputs
+# 0 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -min -167.9 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready.
-# 452 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -max 602.3 [get_ports rst_n]
-# 0 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -min 150.3 [get_ports rst_n]
+# 452 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -max 619.9 [get_ports rst_n]
+# 0 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -min 167.9 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 452 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -max 602.3 [get_ports {scan_in[*]}]
-# 0 + 150.3 mean arrival at TT
-set_input_delay -clock core_clk -min 150.3 [get_ports {scan_in[*]}]
-# 479 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -max 328.7 [get_ports {scan_out[*]}]
-# 0 - 150.3 mean arrival at TT
-set_output_delay -clock core_clk -min -150.3 [get_ports {scan_out[*]}]
+# 452 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -max 619.9 [get_ports {scan_in[*]}]
+# 0 + 167.9 mean arrival at TT
+set_input_delay -clock core_clk -min 167.9 [get_ports {scan_in[*]}]
+# 479 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -max 311.1 [get_ports {scan_out[*]}]
+# 0 - 167.9 mean arrival at TT
+set_output_delay -clock core_clk -min -167.9 [get_ports {scan_out[*]}]
