@@ -433,7 +433,7 @@ the report outputs and ``scan_out``. The hold margins at the ports are the
 
 The grade's clock tree is not release 1.1's, so the SoC must balance the
 FFT engine and the fabric bridge to the grade's own arrival when it uses
-the grade (run r32, the mended RTL):
+the grade (run r33):
 
 .. list-table::
    :header-rows: 1
@@ -443,25 +443,25 @@ the grade (run r32, the mended RTL):
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 231.7 ps
+     - 255.6 ps
      - not reported
-     - 151.7 ps
+     - 168.3 ps
    * - Skew over all sinks (limit 80 ps)
-     - 55.9 ps
+     - 58.7 ps
      - not reported
-     - 44.0 ps
+     - 48.4 ps
    * - Mean arrival at the registers
-     - 198.6 ps
-     - 150.3 ps
-     - 124.3 ps
+     - 222.6 ps
+     - 167.9 ps
+     - 138.6 ps
 
 The hand-off SDC files of the grade count from this mean arrival. The port
-registers lie within 16.4 ps of it (the sign-off's figure, against its
+registers lie within 19.7 ps of it (the sign-off's figure, against its
 limit of 44.4 ps, 5% of the period). In the grade's port timing table
 every model figure lies on the safe side of the block's (0 of 2,640
-optimistic). The ports with the least room at SS are ``rpt_tready``, whose
-data must arrive 152.9 ps before the clock at the pin, and ``ref_tdata``,
-94.0 ps.
+optimistic). The ports with the least room at SS are ``ref_tvalid`` and
+``ref_tlast``, whose data must arrive 270.2 ps before the clock at the pin,
+and ``obs_tvalid``, ``obs_tlast`` and ``obs_tuser``, 250.2 ps.
 
 Release 1.3: the compact derivative
 -----------------------------------
@@ -513,7 +513,7 @@ Clock of the derivative
 
 The derivative has its own tree, with delay buffers ahead of its early
 leaves, so the SoC must balance the FFT engine and the fabric bridge to the
-derivative's own arrival (run r28):
+derivative's own arrival (run r33):
 
 .. list-table::
    :header-rows: 1
@@ -523,21 +523,20 @@ derivative's own arrival (run r28):
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 273.7 ps
+     - 276.6 ps
      - not reported
-     - 184.5 ps
+     - 172.9 ps
    * - Skew over all sinks (limit 80 ps)
-     - 67.2 ps
+     - 59.7 ps
      - not reported
-     - 55.5 ps
+     - 38.6 ps
    * - Mean arrival at the registers
-     - 233.2 ps
-     - 175.9 ps
-     - 145.1 ps
+     - 243.3 ps
+     - 184.1 ps
+     - 151.9 ps
 
-These are 18 to 11 ps later than run r26's (215.3, 162.6 and 133.9 ps),
-whose spare flops sat behind clock gates. The spare flops now hang on the
-root net with a tree and a clock buffer per group of their own.
+The spare flops hang on the root net with a tree and a clock buffer per
+group of their own.
 
 The port budgets are release 1.1's and count from this mean arrival. The
 hold margins at the ports are given in the Phlox-SED specification, section

@@ -5,8 +5,8 @@ One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
 beside this table. ``signoff.csv`` holds the main figures of each
-release, as ``signoff run --record`` wrote them (release 1.2's from run
-r32), and later sign-off runs are compared with it.
+release, as ``signoff run --record`` wrote them (releases 1.2 and 1.3 from
+run r33), and later sign-off runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -370,10 +370,24 @@ r32), and later sign-off runs are compared with it.
      - 0
      - 44,934 placed
      - 6,310.3
+   * - r33
+     - 46ef2e3 (discard mend)
+     - layouts of both framing mends on the working build: the grade and
+       the derivative signed off with every own check passing; release
+       1.0.1's first layout missed the VSS drop (3.27%), its second stopped
+       in the ECO stage at a pin without access point; release 1.1's ECO on
+       the first routed 225 nets
+     - +31.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 46,774 placed
+     - 6,504.2
 
 Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r30's figures
 are release 1.3's. Run r31's timing is after the tree, for release 1.0.1.
-Run r32's figures are release 1.2's, at 888 ps. Run r24's timing
+Run r32's figures are release 1.2's, at 888 ps. Run r33's are release 1.3's. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's
 equal B's.
 

@@ -34,19 +34,19 @@ phlox_sed_1125,wire_length_um,230401
 phlox_sed_compact,bench_cycles_per_pair,2112
 phlox_sed_compact,bench_latency_cycles,18
 phlox_sed_compact,bench_sorter_depth,48
-phlox_sed_compact,cell_area_um2,6465.98
+phlox_sed_compact,cell_area_um2,6504.15
 phlox_sed_compact,core_area_um2,21458.8
 phlox_sed_compact,cycles_per_pair_less_depth,2064
 phlox_sed_compact,die_area_um2,22810.5
 phlox_sed_compact,excepted_endpoints,0
 phlox_sed_compact,exceptions,2
-phlox_sed_compact,hold_slack_ns,0.009417
+phlox_sed_compact,hold_slack_ns,0.009369
 phlox_sed_compact,period_ns,0.941
-phlox_sed_compact,power_mw,55.6066
-phlox_sed_compact,setup_slack_ns,0.041425
-phlox_sed_compact,synth_cells,42719
-phlox_sed_compact,timed_endpoints,26539
-phlox_sed_compact,wire_length_um,243608
+phlox_sed_compact,power_mw,55.9987
+phlox_sed_compact,setup_slack_ns,0.031629
+phlox_sed_compact,synth_cells,43228
+phlox_sed_compact,timed_endpoints,26563
+phlox_sed_compact,wire_length_um,245729
 phlox_sed_eco1,bench_cycles_per_pair,2112
 phlox_sed_eco1,bench_latency_cycles,18
 phlox_sed_eco1,bench_sorter_depth,48

@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 145.1 ps at FF on the final layout.
+# 151.9 ps at FF on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -max 475.1 $spectrum_inputs
-# 0 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -min 145.1 $spectrum_inputs
-# 380 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -max 234.9 [get_ports {obs_tready ref_tready}]
-# 0 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -min -145.1 [get_ports {obs_tready ref_tready}]
+# 330 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -max 481.9 $spectrum_inputs
+# 0 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -min 151.9 $spectrum_inputs
+# 380 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -max 228.1 [get_ports {obs_tready ref_tready}]
+# 0 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -min -151.9 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -max 615.1 [get_ports rpt_tready]
-# 0 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -min 145.1 [get_ports rpt_tready]
-# 500 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -max 354.9 $report_outputs
-# 0 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -min -145.1 $report_outputs
+# 470 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -max 621.9 [get_ports rpt_tready]
+# 0 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -min 151.9 [get_ports rpt_tready]
+# 500 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -max 348.1 $report_outputs
+# 0 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -min -151.9 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -max 615.1 [get_ports rst_n]
-# 0 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -min 145.1 [get_ports rst_n]
+# 470 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -max 621.9 [get_ports rst_n]
+# 0 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -min 151.9 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -max 615.1 [get_ports {scan_in[*]}]
-# 0 + 145.1 mean arrival at FF
-set_input_delay -clock core_clk -min 145.1 [get_ports {scan_in[*]}]
-# 500 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -max 354.9 [get_ports {scan_out[*]}]
-# 0 - 145.1 mean arrival at FF
-set_output_delay -clock core_clk -min -145.1 [get_ports {scan_out[*]}]
+# 470 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -max 621.9 [get_ports {scan_in[*]}]
+# 0 + 151.9 mean arrival at FF
+set_input_delay -clock core_clk -min 151.9 [get_ports {scan_in[*]}]
+# 500 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -max 348.1 [get_ports {scan_out[*]}]
+# 0 - 151.9 mean arrival at FF
+set_output_delay -clock core_clk -min -151.9 [get_ports {scan_out[*]}]

@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 233.2 ps at SS on the final layout.
+# 243.3 ps at SS on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -max 563.2 $spectrum_inputs
-# 0 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -min 233.2 $spectrum_inputs
-# 380 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -max 146.8 [get_ports {obs_tready ref_tready}]
-# 0 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -min -233.2 [get_ports {obs_tready ref_tready}]
+# 330 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -max 573.3 $spectrum_inputs
+# 0 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -min 243.3 $spectrum_inputs
+# 380 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -max 136.7 [get_ports {obs_tready ref_tready}]
+# 0 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -min -243.3 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -max 703.2 [get_ports rpt_tready]
-# 0 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -min 233.2 [get_ports rpt_tready]
-# 500 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -max 266.8 $report_outputs
-# 0 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -min -233.2 $report_outputs
+# 470 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -max 713.3 [get_ports rpt_tready]
+# 0 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -min 243.3 [get_ports rpt_tready]
+# 500 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -max 256.7 $report_outputs
+# 0 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -min -243.3 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -max 703.2 [get_ports rst_n]
-# 0 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -min 233.2 [get_ports rst_n]
+# 470 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -max 713.3 [get_ports rst_n]
+# 0 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -min 243.3 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -max 703.2 [get_ports {scan_in[*]}]
-# 0 + 233.2 mean arrival at SS
-set_input_delay -clock core_clk -min 233.2 [get_ports {scan_in[*]}]
-# 500 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -max 266.8 [get_ports {scan_out[*]}]
-# 0 - 233.2 mean arrival at SS
-set_output_delay -clock core_clk -min -233.2 [get_ports {scan_out[*]}]
+# 470 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -max 713.3 [get_ports {scan_in[*]}]
+# 0 + 243.3 mean arrival at SS
+set_input_delay -clock core_clk -min 243.3 [get_ports {scan_in[*]}]
+# 500 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -max 256.7 [get_ports {scan_out[*]}]
+# 0 - 243.3 mean arrival at SS
+set_output_delay -clock core_clk -min -243.3 [get_ports {scan_out[*]}]

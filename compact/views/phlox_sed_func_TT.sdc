@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 175.9 ps at TT on the final layout.
+# 184.1 ps at TT on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -max 505.9 $spectrum_inputs
-# 0 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -min 175.9 $spectrum_inputs
-# 380 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -max 204.1 [get_ports {obs_tready ref_tready}]
-# 0 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -min -175.9 [get_ports {obs_tready ref_tready}]
+# 330 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -max 514.1 $spectrum_inputs
+# 0 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -min 184.1 $spectrum_inputs
+# 380 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -max 195.9 [get_ports {obs_tready ref_tready}]
+# 0 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -min -184.1 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -max 645.9 [get_ports rpt_tready]
-# 0 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -min 175.9 [get_ports rpt_tready]
-# 500 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -max 324.1 $report_outputs
-# 0 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -min -175.9 $report_outputs
+# 470 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -max 654.1 [get_ports rpt_tready]
+# 0 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -min 184.1 [get_ports rpt_tready]
+# 500 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -max 315.9 $report_outputs
+# 0 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -min -184.1 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -max 645.9 [get_ports rst_n]
-# 0 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -min 175.9 [get_ports rst_n]
+# 470 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -max 654.1 [get_ports rst_n]
+# 0 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -min 184.1 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -max 645.9 [get_ports {scan_in[*]}]
-# 0 + 175.9 mean arrival at TT
-set_input_delay -clock core_clk -min 175.9 [get_ports {scan_in[*]}]
-# 500 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -max 324.1 [get_ports {scan_out[*]}]
-# 0 - 175.9 mean arrival at TT
-set_output_delay -clock core_clk -min -175.9 [get_ports {scan_out[*]}]
+# 470 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -max 654.1 [get_ports {scan_in[*]}]
+# 0 + 184.1 mean arrival at TT
+set_input_delay -clock core_clk -min 184.1 [get_ports {scan_in[*]}]
+# 500 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -max 315.9 [get_ports {scan_out[*]}]
+# 0 - 184.1 mean arrival at TT
+set_output_delay -clock core_clk -min -184.1 [get_ports {scan_out[*]}]

@@ -19,91 +19,74 @@ a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
-**Status: the RTL of commit 643b326 mends the sweep pairing and the RTL's
-checks in scan shift for every release (section Sweep pairing and the
-checks in scan shift). Runs r31 (to the tree) and r32 laid it out on the
-working build. Release
-1.2 gives SIGNOFF PASS with every own check passing, and
-`grade_1125/views/` holds that layout's views. Release 1.3 gives SIGNOFF
-PASS, but its own clock report misses the specification's skew (90.3 ps
-at SS against 80 ps), so it is to be laid out again with the corrected
-clock balance, and `compact/views/` still holds the views of commit
-cf402e6. Release 1.0.1's first layout moved its scan pins and was set
-aside. Its second layout, with the scan pins held at its pin view, gives
-SIGNOFF PASS with every own check passing, and `views/` holds its views.
-Release 1.1's ECO on it passes every check but one goal, 280 nets
-rerouted against the plan's 263, which stands in `signoff/pending`, and
-`eco/views/` holds its views. No release run from a clean checkout has been
-made of the mended RTL. Before the mend, the release run r30 signed off all
-four releases at commit cf402e6, with every own check passing and
-`--release` on release 1.3.**
-`signoff/pending` lists the derivative's two own-check misses and release
-1.1's rerouted-net goal of run r32 (section Open items). Run r26 had left the next state of 23 spare
-flops undecided behind clock gates; from run r27 the spare flops stay on
-the root clock net, where the equivalence check proves them (section
-Release 1.3).
+**Status: every release has the RTL that mends the framing rules and the
+RTL's checks in scan shift (section Sweep pairing and the checks in scan
+shift). Run r33 laid it out on the working build at eight threads.
+Releases 1.2 and 1.3 give SIGNOFF PASS with every own check passing, and
+`grade_1125/views/` and `compact/views/` hold their views. Releases 1.0.1
+and 1.1 are not laid out from this RTL yet. Run r33's first layout of
+release 1.0.1 missed the static drop on VSS (3.27% against 3%), so its
+tree buffers now move to the rail stacks after the tree as the grade's do,
+and its second layout stopped in the ECO stage at a pin without access
+point (DRT-1231), which the ECO stage now handles by routing that pin's
+net again, and was then killed for memory. `views/` and `eco/views/` still
+hold run r32's views, of the RTL before the discard mend, so `make
+signoff` at this commit fails their sign-off on the committed views, and
+release 1.1's rerouted-net goal of run r32 stands in `signoff/pending`. No
+release run from a clean checkout has been made of this RTL.**
 
-Before run r30, release 1.2, the 1.125 GHz grade, was signed off at
-commit c97e790 (runs r22 and r23), release 1.1 at commit aa2f0d1 (run r20)
-and release 1.0.1 at commit e892f3f (run r18). Run r30 rebuilt their final
-databases equal to those runs' (MD5 sums in its record). Release 1.1
-adds the sweep summary's `PEAKS_DROPPED` flag as a functional ECO on
-release 1.0.1's routed database (section Release 1.1).
-
-Release 1.0.1 has release 1.0's RTL, outline and targets. It changed how
-the block is built, so that a build of the release commit repeats exactly
-(run r17), and the hand-off timing models, which are never optimistic
-against the block at the SDC's loads.
+Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a functional
+ECO on release 1.0.1's routed database (section Release 1.1). Release 1.0.1
+has release 1.0's outline and targets. It changed how the block is built,
+so that a build of the release commit repeats exactly (run r17), and the
+hand-off timing models, which are never optimistic against the block at
+the SDC's loads.
 
 The RTL was frozen at commit 9e79b06. Synthesis gave 42,691 cells and
 5,432 um2 of standard cells, and the seven SRAMs take 9,129 um2. The
 outline is fixed at the freeze: a core of 202.23 x 133.92 um and a die of
 206.55 x 138.24 um (28,553 um2), which give 54.0% utilization at 1.5:1. A
 later RTL change needs a reason from a report, a review or a failing test.
-The only one so far mends the sweep pairing after an early `tlast` and the
-RTL's checks in scan shift, for every release (section Sweep pairing and
-the checks in scan shift), and gives 43,196 cells (43,224 with release
-1.1's patches) against 42,691 (run r31).
+The only ones so far mend the framing rules and the RTL's checks in scan
+shift, for every release (section Sweep pairing and the checks in scan
+shift), and give 43,193 cells (43,228 with release 1.1's patches) against
+42,691 (run r33).
 
 ## Targets and results
 
-Each figure names its release. Release 1.0.1's come from run r32, the
-layout of the mended RTL on the working build, release 1.1's from the ECO
-on that database in the same run, and release 1.2's (the
-1.125 GHz grade, against its own limits: 888 ps, port budgets of 312, 359,
-452 and 479 ps) from its sign-off in run r32, of the mended RTL, and release 1.3's (the
-compact derivative, against its own limits: a die of 184.99 to 185.01 um by
-123.29 to 123.31 um and at most 22,811 um2, port hold margins of 40 and
-34 ps) from its sign-off in run r28 on the working build at commit
-10214a1, which the release run r30 at commit cf402e6 rebuilt equal from
-an empty folder and signed off with `--release`. Release 1.3's column is
-of the RTL before the mend.
+Each figure names its release and run. Releases 1.2 and 1.3 come from run
+r33, with the current RTL. Releases 1.0.1 and 1.1 come from run r32, with
+the RTL before the discard mend, whose views are the committed ones.
+Release 1.2 is judged against its own limits (888 ps, port budgets of 312,
+359, 452 and 479 ps), and release 1.3 against its own (a die of 184.99 to
+185.01 um by 123.29 to 123.31 um and at most 22,811 um2, port hold margins
+of 40 and 34 ps).
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +42.0 ps | +47.7 ps at 888 ps | setup WNS +41.4 ps at SS | r32, r32, r32, r28 |
-| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +30.1, +16.8, +10.0 ps | +29.3, +16.4, +9.3 ps | +22.6, +14.4, +9.4 ps | r32, r32, r32, r28 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +88.5 ps at SS, +36.9 ps at FF | +90.8 ps at SS, +42.2 ps at FF (38 and 32 ps) | +82.6 ps at SS, +37.4 ps at FF (40 and 34 ps) | r32, r32, r32, r28 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 237.8 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 231.7 / 55.9 ps at SS, 151.7 / 44.0 ps at FF | 273.7 / 67.2 ps at SS, 184.5 / 55.5 ps at FF | r32, r32, r32, r28, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 203.4, 154.4, 128.1 ps | 198.6, 150.3, 124.3 ps | 233.2, 175.9, 145.1 ps | r32, r32, r32, r28 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.2% at the floorplan, 73.2% at the end of the flow | r32, r32, r32, r28, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r32, r32, r28 |
-| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 1.99% VDD, 2.61% VSS | 2.11% VDD, 2.66% VSS | 1.33% VDD, 1.46% VSS | r32, r32, r32, r28 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r32, r32, r28 |
-| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r32, r32, r28 |
-| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 20.6% | r32, r32, r32, r28, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r32, r32, r28 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r32, r32, r28 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,898 placed, 6,306 um2; 43,224 synthesized | 44,934 placed, 6,310 um2; 43,224 synthesized | 46,537 placed with 455 spare cells, 6,466 um2; 42,719 synthesized | r32, r32, r32, r28 |
-| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r32, r32, r28, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r32, r32, r28, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 98.8% | 100%, 98.8% (release 1.1's bench) | passed (release 1.1's bench) | r32, r32, r32, r28 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | passed (release 1.1's bench) | r32, r32, r32, r28 |
-| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | not shown for run r32's ECO; the clean build of r20 equalled r19's in every database, GDS, SPEF and view | not shown for run r32's layout; the clean build of r23 equalled r22's at every stage | the clean build of release run r30 equals r28's recorded sums at every stage database listed; in run r29 `5_1_grt.odb` was 8 bytes shorter (equal DEF) | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r32, r32, r28 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r32, r32, r28, `make views`, `make eco-views` |
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +42.0 ps | +65.7 ps at 888 ps | setup WNS +31.6 ps at SS | r32, r32, r33, r33 |
+| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +30.1, +16.8, +10.0 ps | +25.8, +15.6, +9.8 ps | +29.9, +16.8, +9.4 ps | r32, r32, r33, r33 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +88.5 ps at SS, +36.9 ps at FF | +83.6 ps at SS, +37.9 ps at FF (38 and 32 ps) | +79.1 ps at SS, +39.8 ps at FF (40 and 34 ps) | r32, r32, r33, r33 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 237.8 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 255.6 / 58.7 ps at SS, 168.3 / 48.4 ps at FF | 276.6 / 59.7 ps at SS, 172.9 / 38.6 ps at FF | r32, r32, r33, r33, `make clock-report` |
+| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 203.4, 154.4, 128.1 ps | 222.6, 167.9, 138.6 ps | 243.3, 184.1, 151.9 ps | r32, r32, r33, r33 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.5% at the floorplan, 73.4% at the end of the flow | r32, r32, r33, r33, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r32, r33, r33 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 1.99% VDD, 2.61% VSS | 2.11% VDD, 2.77% VSS | 1.19% VDD, 1.06% VSS | r32, r32, r33, r33 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r32, r33, r33 |
+| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r32, r33, r33 |
+| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 21.4% | r32, r32, r33, r33, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r32, r33, r33 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r32, r33, r33 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,898 placed, 6,306 um2; 43,224 synthesized | 45,189 placed, 6,329 um2; 43,228 synthesized | 46,774 placed with 455 spare cells, 6,504 um2; 43,228 synthesized | r32, r32, r33, r33 |
+| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r32, r33, r33, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r32, r33, r33, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 98.8% | 100%, 99.2% (release 1.1's bench) | 100%, 99.2% (release 1.1's bench) | r32, r32, r33, r33 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r32, r32, r33, r33 |
+| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | not shown for run r32's ECO; the clean build of r20 equalled r19's in every database, GDS, SPEF and view | not shown for run r33's layout; the clean build of r23 equalled r22's at every stage | not shown for run r33's layout; the clean build of release run r30 equalled r28's recorded sums at every stage database listed | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r32, r33, r33 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r32, r33, r33, `make views`, `make eco-views` |
 | ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 280 nets rerouted (goals 40, 8, 263: the net count missed, see Open items) | not an ECO | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.4 mW on release 1.1's workload run | 55.6 mW on release 1.1's workload run | r32, r32, r32, r28 |
+| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.5 mW on release 1.1's workload run | 56.0 mW on release 1.1's workload run | r32, r32, r33, r33 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -202,10 +185,13 @@ The change is a functional ECO on the routed final database of release
 
 The ECO added 40 cells, removed 8 and routed 262 nets again, and `signoff
 run signoff/phlox_sed_eco1.toml` gave SIGNOFF PASS with the layout netlist
-proved equivalent to the patched netlist and the patched RTL (run r19). On
-the mended release 1.0.1 (run r32) the same cone added 40 cells, removed
-the same 8 and routed 280 nets again. Every check passed but that goal,
-with setup +42.0 ps at SS and hold +10.0 ps at FF.
+proved equivalent to the patched netlist and the patched RTL (run r19).
+`eco/views/` holds the views of run r32, where the same cone on release
+1.0.1 of the RTL before the discard mend routed 280 nets again, and every
+check passed but that goal. On run r33's first layout of release 1.0.1 the
+ECO, which now routes again only the wires within one track of a new cell,
+routed 225 nets with no marker.
+
 The release 1.1 ECO plan and the design review's rows E1 to E11 give the
 plan, its review and the tests. Release 1.1's views are in `eco/views/`
 (Liberty, SDC and port timing); its LEF and pin order are release 1.0.1's
@@ -263,21 +249,17 @@ closure plan the path classes at 888 ps and what was done about them.
   holds the LEF and pin order to release 1.0.1's and the Liberty, SDC and
   port timing files to `grade_1125/views/`.
 
-The first run took the release flow unchanged and met 888 ps (+25.8 ps at
-SS at sign-off), but its scan pins had moved and VDD dropped 3.14% (run
-r21). Run r22 fixed both and gave SIGNOFF PASS in both modes, with every
-own check passing and the port hold margins held at SS and FF. No RTL change
-was needed for the grade. Runs r31 (to the tree) and r32 laid it out
-again from the mended RTL, with SIGNOFF PASS and every own check passing: setup +47.7
-ps at SS, on `u_peak/sweep_end` into the enable of the sorter list's clock
-gate, and hold +9.3 ps at FF.
+The grade's own tree and port budgets are laid out from synthesis in run
+r33: SIGNOFF PASS with every own check passing, setup +65.7 ps at SS at 888
+ps, on `ref_tvalid` into the observation port's stall register, hold +9.8
+ps at FF, and a drop of 2.11% on VDD and 2.77% on VSS.
 
 Release 1.2's sign-off judged the same groups as release 1.0.1's, with the
 grade's own limits, and the goals on die width and height besides. The
 limits of release 1.0.1's checks, listed above, hold for it as well.
 Beyond them:
 
-- DRC: run r32 ran the default draw of windows, 59 of 294, with no
+- DRC: run r33 ran the default draw of windows, 59 of 294, with no
   violation; the other windows of its GDS were not checked.
 - The grade's tree is its own, so the SoC balances its neighbours to the
   grade's own mean clock arrival (integration notes, section Release 1.2).
@@ -327,26 +309,12 @@ arrangements by trial placement (run r24).
   in `build/compact`. `signoff/phlox_sed_compact.toml` includes the
   derivative's locked limits and holds every view to `compact/views/`.
 
-The first full build (run r25) put the spare flops on the root clock net,
-where the tree builder built a second tree for them whose buffers stood
-with the main tree's at a row end of the mask channel, and the channels'
-row ends lay up to 9.7 um from a strap of their net. The drop estimate read
-3.50% on VSS, so the build was stopped before its ECO stage. Run r26 took
-the spare flops to gated clocks and the straps to the channel grid
-(estimate 1.18% on VSS); its sign-off passed every group but equivalence,
-which left 23 spare flops undecided behind their gates. Run r27 put the
-spare flops back on the root net with the channel grid: equivalence
-passed and the drop read 1.33% on VDD and 1.46% on VSS, but the ECO's hold
-repair had taken setup to -2.1 ps, and the spare flops' clock pins saw
-82.6 ps of slew at TT against 60 ps at the ends of the spare tree's long
-leaf wires. The ECO stage now swaps LVT cells on paths under 25 ps for
-their SLVT twins, which moves no wire, and each spare group gets a clock
-buffer of its own. Run r28 is that build: SIGNOFF PASS in both modes with
-setup +41.4 ps at SS, hold +9.4 ps at FF, drop 1.33% on VDD and 1.46% on
-VSS, clock slew 29.9 ps at TT, no router or DRC marker, LVS clean, the
-goals on die width, height and area met, and the gate-level bench,
-mutants and coverage of release 1.1's bench passing. Every own check
-passed (`make compact-checks`).
+Run r33 laid the derivative out from synthesis with the current RTL:
+SIGNOFF PASS in both modes with setup +31.6 ps at SS, hold +9.4 ps at FF,
+a drop of 1.19% on VDD and 1.06% on VSS, 260 delay buffers from the clock
+balance, 276.6 ps of insertion and 59.7 ps of skew at SS, no router or DRC
+marker, LVS clean, and the goals on die width, height and area met. Every
+own check passed (`make compact-checks`).
 
 Release 1.3's sign-off judged the same groups as release 1.0.1's, with the
 derivative's own limits and the goals on the slot. The limits of release
@@ -412,17 +380,6 @@ that row's rule. The locked testbench and release 1.1's bench patch stay as
 they are. `make bench-src` applies the patch to a copy in `build/bench` for
 release 1.0.1, and `make eco-src` applies it after the `eco/` patches for
 the other releases.
-
-Run r32 laid the releases out from this RTL (section Status above and run
-record r32). Release 1.2 is signed off from it. Release 1.3's layout gave
-SIGNOFF PASS but missed the skew of its own clock check, because the
-derivative's clock balance took a net that feeds tree buffers for a leaf;
-`clock_balance.tcl` now skips such nets, which was tried at the tree stage
-only.
-Release 1.0.1's first layout moved its scan pins, so its place-detail
-stage now puts them back at the committed pin view, as the grade's does.
-Its layout with the pins held is signed off (run r32), and release 1.1's
-ECO on it passes every check but the goal on rerouted nets.
 
 ## Layout of the repository
 
@@ -577,30 +534,18 @@ release run r30's detailed routes (eight threads) beside it. With the machine to
 
 ## Open items
 
-`signoff/pending` holds the derivative's clock skew and port hold misses
-and release 1.1's rerouted-net goal of run r32, and there is no
-`tb/pending`. These points are
-known and left as they are:
+`signoff/pending` holds release 1.1's rerouted-net goal of run r32, and
+there is no `tb/pending`. These points are known and left as they are:
 
-- Release 1.3 has no layout of the mended RTL that passes its own checks:
-  run r32's tree had 90.3 ps of skew at SS against 80 ps, and the port hold
-  check, which derives its margin from the skew, failed with it. The
-  corrected `clock_balance.tcl` was run at the tree stage only (56.2 ps
-  estimated). `compact/views/` and the derivative's rows of
-  `runs/signoff.csv` are those of commit cf402e6, so `make signoff` at this
-  commit rebuilds the derivative with the correction, and its sign-off
-  there fails on the committed views until a new layout's are committed.
-- Release 1.1's ECO on the mended release 1.0.1 routed 280 nets again
-  against the plan's 263 (run r32). The cone, the 40 cells added and the 8
-  removed are those of run r19, but more wires of the new database lie
-  near the new cells (197 against 179). The goal stands, and the miss is
-  listed in `signoff/pending`, so release 1.1's sign-off reads SIGNOFF
-  OPEN (run r32).
-- No run enters the mended drop's `OBS_SEEK_PACKET` state, which holds a
-  packet of more than one beat among the dropped beats to its `tlast`:
-  `pairing_packet` puts a one-beat packet there. Coverage counts the branch
-  into it among the three not taken (run r32); the other two, a one-beat
-  sweep discarded on either port, were not taken before the mend either.
+- Releases 1.0.1 and 1.1 have no layout of the current RTL (section
+  Status). The ECO stage's handling of a pin without access point has not
+  yet finished a run.
+
+- Two branches of `sed_control` are taken by no run: a discard that
+  starts on a beat with `tlast`, that is a discarded sweep of one beat, on
+  either port (run r33).
+- `discard_packet` and `discard_packet_long` run only inside `framing`, the
+  one run of the design files' list that holds the framing tests.
 - The testbench's cycles-per-pair figure runs from one beat 0 transfer to
   the next. In `pairing_late` and `pairing_packet` beat 0 of the sweep
   after the early end is transferred only as the drop ends, after the hold
@@ -654,20 +599,18 @@ known and left as they are:
   database files in every run seen but is not shown to repeat by
   construction; the route stage's incremental global route did not (run
   r17). Thread counts other than eight were not tried.
-- Release 1.2: `clock_buffer_rails.tcl` takes any via from a rail upward
-  as a feed point, the rails' own M1-to-M2 via arrays among them, which
-  join the two rail layers only. It therefore moved `clkbuf_leaf_26` 1.4 um
-  toward the centre of such an array, not the 3.5 um to 6 um from the VDD
-  stack that its rule intends, and VDD dropped 2.73% there (run r22). With
-  that buffer 6 um from the stack, the sign-off's IR script on a copy of
-  run r21 read 2.21%. The script is an input of the grade's cts stage, so
-  correcting it means building the grade again from the tree. In run r32
-  the grade's worst drop is 2.66% on VSS at `clkbuf_sram_4`.
+- Releases 1.0.1 and 1.2: `clock_buffer_rails.tcl` takes any via from a
+  rail upward as a feed point, the rails' own M1-to-M2 via arrays among
+  them, which join the two rail layers only. It therefore moves some tree
+  buffers only part of the way toward a stack: in run r33 it moved
+  `clkbuf_leaf_22_core_clk` of release 1.0.1 1.4 um, to 6.0 um from the
+  nearest via it found. The script is an input of the cts stage of both
+  releases, so correcting it means building them again from the tree.
 - Release 1.2: the port hold repair puts its buffers on the port net ahead
   of the input buffer, so they delay every load of the port. In run r22 the
   grade's worst setup path, `rpt_tready` into the report port's registers,
-  ran through two of them (64.6 ps, +26.4 ps of slack); in run r32 that
-  port's paths are not the worst (+47.7 ps elsewhere). Buffering only the
+  ran through two of them (64.6 ps, +26.4 ps of slack); in run r33 that
+  port's paths are not the worst (+65.7 ps elsewhere). Buffering only the
   branches to the port registers was not tried.
 - Release 1.2: the port hold rule takes half the skew, while the registers
   spread about the mean unevenly (release 1.1: 11 ps early and 26 ps late
