@@ -526,11 +526,10 @@ or latency miss. It ends with a line `N passed, N failed`. `.ci/run` calls
 it, with an empty HOME and no other environment than `PATH` and
 `FLOW_HOME`.
 
-CI took 18.4 minutes (1,105 s, 15 passed, 0 failed) on this machine from a
-fresh clone of commit 49531de with an empty HOME, at the default eight
-threads for the releases' chain and four for each derivative's, with the
-release run r30's detailed routes (eight threads) beside it. With the machine to itself it took 12.3 minutes (735 s, 14 passed,
-0 failed) on commit fafff7b, before the bench copy step.
+CI took 17.7 minutes (1,061 s, 15 passed, 0 failed) on this machine from a
+fresh clone of commit 33f350a with an empty HOME, at the default eight
+threads for the releases' chain and four for each derivative's, with a
+release 1.0.1 ECO stage (eight threads) beside it.
 
 ## Open items
 
