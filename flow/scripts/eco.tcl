@@ -235,45 +235,7 @@ puts $reroute_line
 # converged after 20 iterations is stopped rather than left to run all 64.
 set drc_report $build/reports/5_3_eco_drc.rpt
 file delete $drc_report
-
-# PIN ACCESS
-# The router can stop at pin access (DRT-1231) on a pin whose net keeps its
-# wires, when those wires leave the pin no access point (release 1.0.1, run
-# r33). The router names the pin only in this stage's log. That net's wires
-# are then removed, an incremental global route gives it guides, and the
-# route starts again, at most five times.
-set access_nets {}
-for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} \
-  {incr attempt} {
-  if {![string match *DRT-1231* $message] || $attempt > 5} {
-    error $message
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $build/logs/eco.log]]
-  if {![llength $pins]} {
-    utl::error FLW 985 "the router stopped at pin access, and the stage log names no pin"
-  }
-  set pin [lindex $pins end]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 986 "no instance for pin $pin"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if {[$net getName] in $access_nets} {
-    utl::error FLW 987 "pin $pin still has no access point after its net was routed again"
-  }
-  lappend access_nets [$net getName]
-  puts "pin $pin has no access point: net [$net getName] is routed again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
-if {[llength $access_nets]} {
-  set reroute_line "$reroute_line, and [llength $access_nets] for pin access ([join $access_nets { }])"
-  puts $reroute_line
-}
+detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 if {![file exists $drc_report]} {
   utl::error FLW 983 "detailed_route wrote no DRC report"
