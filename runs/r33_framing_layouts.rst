@@ -106,16 +106,25 @@ The second layout's ECO stage stopped in the detailed route at pin access:
    Error: eco.tcl, 238 DRT-1231
 
 The pin's net (``net3360``, a scan-enable branch of 12 pins) keeps its
-wires in the ECO. ``eco.tcl`` now reads the pin from its log when the
-router stops so, removes that net's wires, gives it guides by an
-incremental global route and starts the route again, at most five times.
-That run got past pin access into the router's optimization passes, and
-was then killed by the kernel for memory while another ECO stage ran
-beside it. Its log was overwritten before the retry's message was read,
-so it is not known whether the retry or a clean pin access let it pass.
-A third run of the stage was started alone at 20:16 and had not finished
-when this record was written.
+wires in the ECO. A retry in ``eco.tcl`` (commit 2a9f33c) read the pin from
+the stage's log when the router stopped so, removed that net's wires, gave
+it guides by an incremental global route and routed again in the same
+session. Its first run was killed by the kernel for memory beside another
+ECO stage. Its second got past pin access, and then:
 
+.. code-block:: text
+
+   rerouting 593 nets: 143 changed, 446 near a changed cell, 4 with a non-default rule, and 1 for pin access (net3360)
+   detailed route: 29 DRC violations left by the router
+   [INFO RCX-0045] Extract 45795 nets, 12059 rsegs, 12059 caps, 4950 ccs
+   [ERROR FLW-0981] the ECO route left 29 DRC violations
+
+The extraction after the second route read 37,265 wires against 410,031
+after the first, with the database's warnings of unrouted nets that the
+ECO had not touched, so the second ``detailed_route`` of the session did
+not keep the block's wires. The stage failed on its own check, and the
+retry was taken out again (commit ca2943a). Release 1.0.1 is not laid out
+from the current RTL.
 
 Release 1.1
 -----------
