@@ -93,7 +93,8 @@ do-route:
 # Slew and hold repair on the extracted routed block, with the changed nets
 # and the wires next to the new cells routed again. ECO_HOLD_MARGIN is in ps.
 export ECO_HOLD_MARGIN ?= 10
-ECO_SETTINGS := ECO_HOLD_MARGIN PORT_HOLD_MARGIN SLEW_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER \
+export ECO_ACCESS_NETS ?=
+ECO_SETTINGS := ECO_ACCESS_NETS ECO_HOLD_MARGIN PORT_HOLD_MARGIN SLEW_MARGIN ASAP7_USE_VT DONT_USE_CELLS CLOCK_WIRE_LAYER \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
 # A settings file may name a script that reroutes the nets at the router's

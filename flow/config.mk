@@ -72,6 +72,12 @@ DETAIL_EXTRA_SCRIPT = flow/scripts/scan_pins_fixed.tcl
 DETAIL_EXTRA_FILES = $(SCAN_PIN_FILE)
 DETAIL_EXTRA_SETTINGS = SCAN_PIN_FILE
 
+# ECO STAGE
+# The ECO's router found no access point on u_config/low_half[7]$_DFF_P_/SE
+# while its scan-enable branch kept its wires, and stopped (DRT-1231, run
+# r33), so that net is routed again in the ECO.
+export ECO_ACCESS_NETS = net3360
+
 # CLOCK BUFFERS ON THE RAILS
 # Once the tree is built, tree buffers are moved along their rows to within
 # this distance (um) of a rail stack. A leaf buffer that release 1.0.1 left where the

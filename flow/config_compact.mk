@@ -5,6 +5,10 @@
 # whose rtl/ is the patched RTL of release 1.1 (flow/compact.mk).
 include flow/config.mk
 
+# ECO STAGE
+# The release's net names are not this layout's.
+export ECO_ACCESS_NETS =
+
 # FLOORPLAN
 # The slot is 185.00 x 123.30 um. The core keeps release 1.0.1's 2.16 um
 # margin on the west and south, and its top lies on a multiple of 2.16 um

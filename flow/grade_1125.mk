@@ -6,6 +6,10 @@
 # (flow/grade.mk).
 include flow/config.mk
 
+# ECO STAGE
+# The release's net names are not this layout's.
+export ECO_ACCESS_NETS =
+
 # CONSTRAINTS
 # Synthesis reads its clock period from this file too.
 export SDC_FILE = flow/constraints/grade_1125/phlox_sed_func.sdc

@@ -123,8 +123,23 @@ The extraction after the second route read 37,265 wires against 410,031
 after the first, with the database's warnings of unrouted nets that the
 ECO had not touched, so the second ``detailed_route`` of the session did
 not keep the block's wires. The stage failed on its own check, and the
-retry was taken out again (commit ca2943a). Release 1.0.1 is not laid out
-from the current RTL.
+retry was taken out again (commit ca2943a).
+
+The ECO stage now routes the nets named in ``ECO_ACCESS_NETS`` again with
+the others, before the only detailed route, and release 1.0.1 names
+``net3360``. The grade and the derivative name none. The stage then ended
+clean:
+
+.. code-block:: text
+
+   rerouting 594 nets: 143 changed, 446 near a changed cell, 4 with a non-default rule, 1 for pin access
+   detailed route: 0 DRC violations left by the router
+   after ECO, extracted, ss setup 37.8 ps (TNS 0.0), hold 29.9 ps (TNS 0.0), ff setup 204.6 ps (TNS 0.0), hold 8.7 ps (TNS 0.0)
+   eco: done in 1740 s
+
+The finish stage, the views and the sign-off of this layout were not run
+to the end in this run, so release 1.0.1 is not signed off from the
+current RTL.
 
 Release 1.1
 -----------

@@ -209,12 +209,25 @@ foreach net $signal_nets {
   }
 }
 
+# Nets named in ECO_ACCESS_NETS are routed again as well. The router found
+# no access point on one of their pins while they kept their wires
+# (DRT-1231), and stopped.
+foreach name $::env(ECO_ACCESS_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 985 "ECO_ACCESS_NETS names $name, which is not a net"
+  }
+  if {![dict exists $reroute $name]} {
+    dict set reroute $name access
+  }
+}
+
 # REROUTING
 # detailed_route routes every net that has guides and keeps the wires of the
 # others in place. The routed block still holds the guides of every net,
 # which would send all of them through track assignment again on top of
 # their own wires, so only the nets to reroute keep theirs.
-set counts [dict create changed 0 neighbour 0 rule 0]
+set counts [dict create changed 0 neighbour 0 rule 0 access 0]
 foreach net $signal_nets {
   set name [$net getName]
   if {[dict exists $reroute $name]} {
@@ -229,6 +242,9 @@ foreach net $signal_nets {
 }
 set reroute_line [format "rerouting %d nets: %d changed, %d near a changed cell, %d with a non-default rule" \
   [dict size $reroute] [dict get $counts changed] [dict get $counts neighbour] [dict get $counts rule]]
+if {[dict get $counts access]} {
+  append reroute_line ", [dict get $counts access] for pin access"
+}
 puts $reroute_line
 
 # The stubborn-tile iterations take minutes each, so a route that has not

@@ -27,9 +27,10 @@ Releases 1.2 and 1.3 give SIGNOFF PASS with every own check passing, and
 and 1.1 are not laid out from this RTL yet. Run r33's first layout of
 release 1.0.1 missed the static drop on VSS (3.27% against 3%), so its
 tree buffers now move to the rail stacks after the tree as the grade's do,
-and its second layout stops in the ECO stage at a pin without access
-point (DRT-1231) on a net that the ECO keeps. A retry that routed that
-net again in the same session left most nets unrouted, and was taken out. `views/` and `eco/views/` still
+and its second layout stopped in the ECO stage at a pin without access
+point (DRT-1231) on a net that the ECO kept. That net is now routed again
+in the ECO (`ECO_ACCESS_NETS`), and the stage then ended clean, but the
+layout was not finished and signed off in run r33. `views/` and `eco/views/` still
 hold run r32's views, of the RTL before the discard mend, so `make
 signoff` at this commit fails their sign-off on the committed views, and
 release 1.1's rerouted-net goal of run r32 stands in `signoff/pending`. No
@@ -536,10 +537,13 @@ release 1.0.1 ECO stage (eight threads) beside it.
 `signoff/pending` holds release 1.1's rerouted-net goal of run r32, and
 there is no `tb/pending`. These points are known and left as they are:
 
-- Releases 1.0.1 and 1.1 have no layout of the current RTL (section
-  Status). Release 1.0.1's ECO stage stops with DRT-1231 on
-  `u_config/low_half[7]$_DFF_P_/SE`, whose net (`net3360`, a scan-enable
-  branch) keeps its wires in the ECO (run r33).
+- Releases 1.0.1 and 1.1 have no signed-off layout of the current RTL
+  (section Status).
+- `ECO_ACCESS_NETS` names a net of release 1.0.1's own build (`net3360`, a
+  scan-enable branch whose pin `u_config/low_half[7]$_DFF_P_/SE` had no
+  access point while the net kept its wires, run r33). A change before the
+  ECO stage can rename it, and the stage then stops with FLW-0985. The
+  router's own failure is not retried.
 
 - Two branches of `sed_control` are taken by no run: a discard that
   starts on a beat with `tlast`, that is a discarded sweep of one beat, on
