@@ -137,9 +137,11 @@ clean:
    after ECO, extracted, ss setup 37.8 ps (TNS 0.0), hold 29.9 ps (TNS 0.0), ff setup 204.6 ps (TNS 0.0), hold 8.7 ps (TNS 0.0)
    eco: done in 1740 s
 
-The finish stage, the views and the sign-off of this layout were not run
-to the end in this run, so release 1.0.1 is not signed off from the
-current RTL.
+The finish stage then ran, and the drop estimate on its final database,
+with the first layout's sign-off instance power, read 1.99% on VDD and
+2.56% on VSS (the same estimate read the first layout's 2.02% and 3.27%,
+as the sign-off did). Its views and sign-off were not run to the end in
+this run, so release 1.0.1 is not signed off from the current RTL.
 
 Release 1.1
 -----------
