@@ -527,10 +527,10 @@ or latency miss. It ends with a line `N passed, N failed`. `.ci/run` calls
 it, with an empty HOME and no other environment than `PATH` and
 `FLOW_HOME`.
 
-CI took 17.7 minutes (1,061 s, 15 passed, 0 failed) on this machine from a
-fresh clone of commit 33f350a with an empty HOME, at the default eight
-threads for the releases' chain and four for each derivative's, with a
-release 1.0.1 ECO stage (eight threads) beside it.
+CI took 19.0 minutes (1,142 s, 15 passed, 0 failed) on this machine from a
+fresh clone of commit 1529e27 with an empty HOME, at the default eight
+threads for the releases' chain and four for each derivative's, with
+release 1.0.1's finish and views stages beside it.
 
 ## Open items
 
