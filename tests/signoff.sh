@@ -35,7 +35,7 @@ step() {
 releases() {
   step releases build make final NUM_CORES="$CORES"
   step releases views make views NUM_CORES="$CORES"
-  step releases signoff signoff run signoff/phlox_sed.toml -j "$CORES" --out build/signoff/phlox_sed ${SIGNOFF_ARGS:-}
+  step releases signoff heavy signoff run signoff/phlox_sed.toml -j "$CORES" --out build/signoff/phlox_sed ${SIGNOFF_ARGS:-}
   step releases clock make clock-report CLOCK_DB=build/flow/6_final.odb
   step releases port-hold make port-hold PORT_DB=build/flow/6_final.odb PORT_SPEF=build/flow/6_final.spef
   step releases scan make scan-sim SCAN_INPUT=build/flow/6_final.odb
@@ -45,7 +45,7 @@ releases() {
 
   step releases eco-build make eco-final NUM_CORES="$CORES"
   step releases eco-views make eco-views NUM_CORES="$CORES"
-  step releases eco-signoff signoff run signoff/phlox_sed_eco1.toml -j "$CORES" --out build/signoff/phlox_sed_eco1 \
+  step releases eco-signoff heavy signoff run signoff/phlox_sed_eco1.toml -j "$CORES" --out build/signoff/phlox_sed_eco1 \
     ${SIGNOFF_ARGS:-}
   step releases eco-checks make eco-checks NUM_CORES="$CORES"
 }
@@ -56,7 +56,7 @@ releases() {
 grade() {
   step grade grade-build make grade-final NUM_CORES="$CORES"
   step grade grade-views make grade-views NUM_CORES="$CORES"
-  step grade grade-signoff signoff run signoff/phlox_sed_1125.toml -j "$CORES" --out build/signoff/phlox_sed_1125 \
+  step grade grade-signoff heavy signoff run signoff/phlox_sed_1125.toml -j "$CORES" --out build/signoff/phlox_sed_1125 \
     ${SIGNOFF_ARGS:-}
   step grade grade-checks make grade-checks NUM_CORES="$CORES"
 }
@@ -67,7 +67,7 @@ grade() {
 compact() {
   step compact compact-build make compact-final NUM_CORES="$CORES"
   step compact compact-views make compact-views NUM_CORES="$CORES"
-  step compact compact-signoff signoff run signoff/phlox_sed_compact.toml -j "$CORES" \
+  step compact compact-signoff heavy signoff run signoff/phlox_sed_compact.toml -j "$CORES" \
     --out build/signoff/phlox_sed_compact ${SIGNOFF_ARGS:-}
   step compact compact-checks make compact-checks NUM_CORES="$CORES"
 }
@@ -76,11 +76,20 @@ compact() {
 # The three chains share only the patched sources, which are made first.
 # The grade and the derivative run beside the releases, each at the pinned
 # thread count, and their output goes to a log of its own. The detailed
-# routes of the route and ECO stages take 15 to 19 GB each, and with three
-# or two of them at once the kernel killed a route or an ECO stage (run
-# r29), so those stages take a lock and run one at a time (run_stage.sh).
+# routes of the route and ECO stages take 15 to 19 GB each. Two sign-off
+# runs beside two of them went past the machine's 47 GB (run r33), and in
+# run r29, with two or three routes and no lock, the kernel killed a route
+# or an ECO stage. So those stages and the sign-off runs
+# take one of two slots (heavy_slot.sh), each only while 21 GB of memory is
+# available.
 export STAGE_LOCK="$PWD/build/signoff/heavy_stages.lock"
 export STAGE_LOCK_STAGES="route eco eco-layout"
+export STAGE_LOCK_SLOTS=2
+export STAGE_LOCK_MEMORY_GB=21
+source flow/scripts/heavy_slot.sh
+heavy() {
+  (take_heavy_slot "sign-off" && "$@")
+}
 step sources bench-sources make bench-src
 step sources sources make eco-src
 grade > "$LOGS/grade.log" 2>&1 &

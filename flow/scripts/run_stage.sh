@@ -33,14 +33,13 @@ fi
 
 rm -f "$stamp"
 # STAGE_LOCK names a lock file and STAGE_LOCK_STAGES the stages that take it,
-# so that builds side by side run those stages one at a time. The detailed
-# routes of the route and ECO stages take 15 to 19 GB each. Neither is set
-# by default, and neither is part of the key.
-# The lock is held until this script ends.
+# so that builds side by side run at most STAGE_LOCK_SLOTS of those stages at
+# once (heavy_slot.sh). The detailed routes of the route and ECO stages take
+# 15 to 19 GB each. None of these is set by default, and none is part of the
+# key. The slot is held until this script ends.
 if [ -n "${STAGE_LOCK:-}" ] && [[ " ${STAGE_LOCK_STAGES:-} " == *" $stage "* ]]; then
-  echo "$stage: waiting for $STAGE_LOCK"
-  exec {lock_fd}>"$STAGE_LOCK"
-  flock "$lock_fd"
+  source "$(dirname "$0")/heavy_slot.sh"
+  take_heavy_slot "$stage"
 fi
 echo "$stage: running, log in $log"
 start=$(date +%s)

@@ -454,12 +454,17 @@ the own checks. It now runs release 1.0.1 with release 1.1, the grade and
 the derivative as three chains side by side, each at the pinned thread
 count, with the grade's and the derivative's output in
 `build/signoff/chains`. The route, ECO and release 1.1 ECO-layout stages
-take a lock (`STAGE_LOCK` in `run_stage.sh`) and run one at a time: their
-detailed routes take 15 to 19 GB each, and in run r29, without the lock,
-the kernel killed two of them when two or three were in memory at once.
-From an empty folder with the lock, the release run r30 took 5 hours 42 minutes
-for the four releases (about 50 minutes for each route and 28 to 36 for
-each ECO stage, with the other chains beside them). The derivative's flow from the tree on took 72
+and the four sign-off runs each take one of two slots (`STAGE_LOCK` and
+`STAGE_LOCK_SLOTS` in `run_stage.sh` and `heavy_slot.sh`), and only while
+21 GB of memory is available: the detailed routes take 15 to 19 GB each,
+in run r29, without a lock, the kernel killed two of them when two or
+three were in memory at once, and two sign-off runs beside two of them
+went past the machine's 47 GB (run r33). From an empty folder with one
+slot, the release run r30 took 5 hours 42 minutes for the four releases
+(about 50 minutes for each route and 28 to 36 for each ECO stage, with the
+other chains beside them), of which the seven heavy stages took 4 hours
+43 minutes one after another. No release run has been made with two
+slots. The derivative's flow from the tree on took 72
 minutes in run r28 (routing 41 minutes, the ECO stage with the SLVT swaps
 23 minutes); when the ECO stage has to route the block again, that stage
 takes about 70 minutes (run r26).
