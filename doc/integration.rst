@@ -4,8 +4,8 @@ Phlox-SED integration notes
 Phlox-SED is delivered as one flat hard block, ``phlox_sed``, with its GDS,
 LEF abstract, Liberty models, netlist, SPEF, SDC and pin order. These notes
 list what the SoC must provide around it. Every figure comes from run
-r32, the layout of release 1.0.1 from the RTL with the sweep pairing mend
-(commit 643b326), unless another run is named. The differences of release
+r33, the layout of release 1.0.1 from the RTL with the sweep pairing and
+discard mends (commit 46ef2e3), unless another run is named. The differences of release
 1.1, of the 1.125 GHz grade (release 1.2) and of the compact derivative
 (release 1.3) are in the last three sections. Run r18, the release run of
 release 1.0.1 before the mend, built the block twice from fresh clones of
@@ -62,21 +62,21 @@ scan shift the clock runs at 100 MHz.
      - TT
      - FF
    * - Insertion delay, latest sink (limit 350 ps)
-     - 238.5 ps
+     - 231.4 ps
      - not reported
-     - 155.9 ps
+     - 149.3 ps
    * - Skew over all sinks (limit 80 ps)
-     - 60.1 ps
+     - 53.8 ps
      - not reported
-     - 46.2 ps
+     - 40.7 ps
    * - Mean arrival at the registers
-     - 204.4 ps
-     - 155.0 ps
-     - 128.4 ps
-   * - Spread of the 373 port registers about the mean (limit 47.1 ps)
-     - 14.2 ps
-     - 11.3 ps
-     - 9.9 ps
+     - 200.5 ps
+     - 151.6 ps
+     - 125.1 ps
+   * - Spread of the 374 port registers about the mean (limit 47.1 ps)
+     - 15.2 ps
+     - 12.2 ps
+     - 10.7 ps
 
 Insertion delay and skew are the project's clock report (``make
 clock-report``) over flops, clock gates and SRAMs. The arrivals and the
@@ -93,7 +93,7 @@ Reset
   units reset.
 - After reset the mask macros are cleared, and both spectrum ports stay
   closed until that ends (Phlox-SED interface, Reset, gives the cycle). In
-  the four-state reset simulation of run r32 both ``tready`` outputs first
+  the four-state reset simulation of run r33 both ``tready`` outputs first
   rose on edge 264.
 - The FFT engine must restart both spectrum streams at beat 0 of a sweep
   when ``rst_n`` is asserted. The block realigns the two ports on their own
@@ -165,29 +165,29 @@ The SoC may use what is left beyond that for its own clock offsets.
      - SS (ps)
      - FF (ps)
    * - ``obs_tdata``, ``ref_tdata``
-     - +89.7
-     - +38.2
+     - +91.6
+     - +37.2
    * - ``obs``/``ref`` ``tvalid``, ``tlast``, ``tuser``
-     - +91.7
-     - +41.9
+     - +82.6
+     - +38.8
    * - ``rpt_tready``
-     - +97.2
-     - +44.9
+     - +77.2
+     - +37.4
    * - ``rst_n``
-     - +104.0
-     - +48.4
+     - +80.7
+     - +37.6
    * - ``scan_in``
-     - +94.5
-     - +42.4
+     - +88.7
+     - +39.5
    * - ``obs_tready``, ``ref_tready``
-     - +142.2
-     - +71.4
+     - +149.5
+     - +74.7
    * - ``rpt_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +104.6
-     - +53.0
+     - +100.1
+     - +50.8
    * - ``scan_out``
-     - +96.7
-     - +45.2
+     - +103.3
+     - +49.1
 
 Scan
 ----
@@ -197,7 +197,7 @@ Scan
 - Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
   have 724 flops and chain 7 has 725. The flops have only an inverted
   output, so chain 7 inverts a pattern and the others do not. Every chain
-  shifted clean in the gate-level shift simulation of run r32.
+  shifted clean in the gate-level shift simulation of run r33.
 - The SRAMs are in no chain and are not written during shift.
 
 Power
@@ -208,10 +208,10 @@ Power
   x = 4.66 um + n x 10.8 um (n = 0 to 18) and ``VDD`` straps at
   x = 10.06 um + n x 10.8 um (n = 0 to 17). The SoC's M9 grid should land
   on them at that pitch.
-- On the workload run at TT the block draws 53.9 mW, of which 37.5 mW is
+- On the workload run at TT the block draws 54.0 mW, of which 37.5 mW is
   the SRAMs'.
 - With the straps fed at the block's pins, the static drop inside the block
-  was 1.99% on ``VDD`` and 2.61% on ``VSS``, within the 3% budget per rail,
+  was 1.99% on ``VDD`` and 2.53% on ``VSS``, within the 3% budget per rail,
   which the SoC's own drop adds to.
 
 Layers
@@ -242,7 +242,7 @@ checks that each committed copy equals the one just built (Liberty figures
 within 1%). Two builds of one commit from empty build folders give the
 same layout and the same views (run record r18), so a fresh ``make
 signoff`` passes that check. The views must be committed again after every
-change to the layout. The copies now in ``views/`` come from run r32's
+change to the layout. The copies now in ``views/`` come from run r33's
 build.
 
 .. list-table::
@@ -317,15 +317,15 @@ The block's own SDC counts each port budget from a register near the mean
 clock arrival, which the SoC cannot name. The hand-off SDC gives the same
 budgets against ``core_clk`` at the block's pin, with the mean arrival
 added to the input budgets and subtracted from the output budgets. The
-mean arrival differs by about 76 ps between SS and FF, and a single number
+mean arrival differs by about 75 ps between SS and FF, and a single number
 would show hold misses at the other corner, so each mode has one SDC for
 each corner: SS and FF for sign-off, and TT for the SoC's typical
 analysis. Each number has its derivation in a comment.
 
 ``make views`` reads each SDC back with the block's netlist and SPEF at its
 corner. It loads without a warning, and every port group's worst slack
-moves against the block's own SDC by the same amount, +15.6 ps on inputs
-and -15.6 ps on outputs at SS, 11.7 ps at TT and 9.2 ps at FF (each
+moves against the block's own SDC by the same amount, +15.0 ps on inputs
+and -15.0 ps on outputs at SS, 11.2 ps at TT and 9.3 ps at FF (each
 within 0.1 ps). That amount is
 the distance between the mean arrival and the arrival at the reference
 register of the block's SDC. The report is ``build/flow/reports/views_sdc.txt``.
@@ -345,35 +345,35 @@ derates and without port drivers. ``make views`` fails if any of the 2,640
 figures (220 ports at three corners) is optimistic: a setup or hold below
 the block's, a late clock-to-output below the block's late one or an early
 clock-to-output above the block's early one. Each row gives the group's
-worst port, in ps, from run r32. The TT rows are in the committed file.
+worst port, in ps, from run r33. The TT rows are in the committed file.
 
 ======================  ================  ========  ========  ========  ========
 Port group              Figure            SS model  SS block  FF model  FF block
 ======================  ================  ========  ========  ========  ========
-obs_tdata               setup                 66.0      66.0      18.6      18.6
-obs_tdata               hold                  64.9      64.9      65.3      65.3
-obs_tvalid/tlast/tuser  setup                294.8     294.8     159.7     159.7
-obs_tvalid/tlast/tuser  hold                  58.9      58.9      50.6      50.6
-obs_tready              clk-to-out late      539.2     539.2     313.2     313.2
-obs_tready              clk-to-out early     301.7     301.7     184.3     184.3
-ref_tdata               setup                 90.7      90.7      17.2      17.2
-ref_tdata               hold                  44.5      44.5      54.3      54.3
-ref_tvalid/tlast        setup                290.7     290.7     163.3     163.3
-ref_tvalid/tlast        hold                  44.8      44.8      47.6      47.6
-ref_tready              clk-to-out late      553.5     553.5     322.2     322.2
-ref_tready              clk-to-out early     330.4     330.4     200.3     200.3
-rpt_tready              setup                139.2     139.2      82.4      82.4
-rpt_tready              hold                  77.0      77.0      61.8      61.8
-rpt_tdata               clk-to-out late      331.4     331.4     198.3     198.3
-rpt_tdata               clk-to-out early     281.4     281.4     171.5     171.5
-rpt_tvalid/tlast/tuser  clk-to-out late      335.0     335.0     200.8     200.8
-rpt_tvalid/tlast/tuser  clk-to-out early     286.4     286.4     173.7     173.7
-rst_n                   setup                 11.1      11.1      -8.6      -8.6
-rst_n                   hold                  47.6      47.6      45.2      45.2
-scan_in                 setup                 16.6      16.6     -17.4     -17.4
-scan_in                 hold                  57.6      57.6      58.8      58.8
-scan_out                clk-to-out late      321.8     321.8     186.8     186.8
-scan_out                clk-to-out early     285.9     285.9     168.3     168.3
+obs_tdata               setup                 72.6      72.6      31.4      31.4
+obs_tdata               hold                  48.0      48.0      59.8      59.8
+obs_tvalid/tlast/tuser  setup                312.7     312.7     188.2     188.2
+obs_tvalid/tlast/tuser  hold                  64.2      64.2      59.2      59.2
+obs_tready              clk-to-out late      463.5     463.5     262.9     262.9
+obs_tready              clk-to-out early     308.5     308.5     183.3     183.3
+ref_tdata               setup                 66.0      66.0      16.7      16.7
+ref_tdata               hold                  47.3      47.3      47.2      47.2
+ref_tvalid/tlast        setup                331.5     331.5      10.5      10.5
+ref_tvalid/tlast        hold                  71.5      71.5      54.9      54.9
+ref_tready              clk-to-out late      539.5     539.5     318.6     318.6
+ref_tready              clk-to-out early     322.2     322.2     188.1     188.1
+rpt_tready              setup                173.9     173.9     100.1     100.1
+rpt_tready              hold                  80.6      80.6      62.7      62.7
+rpt_tdata               clk-to-out late      327.9     327.9     195.7     195.7
+rpt_tdata               clk-to-out early     279.1     279.1     170.8     170.8
+rpt_tvalid/tlast/tuser  clk-to-out late      327.1     327.1     192.3     192.3
+rpt_tvalid/tlast/tuser  clk-to-out early     275.3     275.3     167.9     167.9
+rst_n                   setup                 -1.0      -1.0     -15.7     -15.8
+rst_n                   hold                  87.4      87.4      55.8      55.8
+scan_in                 setup                 25.4      25.4     -15.2     -15.2
+scan_in                 hold                  64.3      64.3      57.7      57.7
+scan_out                clk-to-out late      321.2     321.2     195.2     195.2
+scan_out                clk-to-out early     282.1     282.1     169.8     169.8
 ======================  ================  ========  ========  ========  ========
 
 Every figure of the models lies within 0.1 ps of the block's, on the safe
@@ -406,8 +406,8 @@ new cells, so the clock arrivals and the port timing move by a few ps. The
 timing views of release 1.1 are therefore its own, in ``eco/views/``: the six
 Liberty models, the six SDC files and the port timing table, written by
 ``make eco-views`` into ``build/eco/views`` in the same way as release
-1.0.1's. In run r32 release 1.1's mean clock arrival is 203.4, 154.4 and
-128.1 ps at SS, TT and FF (204.4, 155.0 and 128.4 ps in release 1.0.1), and
+1.0.1's. In run r33 release 1.1's mean clock arrival is 200.2, 151.3 and
+124.8 ps at SS, TT and FF (200.5, 151.6 and 125.1 ps in release 1.0.1), and
 the hand-off SDC files differ from release 1.0.1's only in the budgets
 that count from it. In release 1.1's port timing table every model figure
 also lies on the safe side of the block's (0 of 2,640 optimistic).

@@ -661,8 +661,8 @@ The rule of the 941 ps grade holds: every functional port path keeps a hold
 slack of half the block's clock skew plus 6 ps, on top of the 8 ps hold
 uncertainty. The grade may spend skew on timing up to the 80 ps cap, which
 would raise the margin to 46 ps, so the grade derives its own figures from
-its own tree. In run r32 the grade's tree has 55.9 ps of skew at SS and
-44.0 ps at FF, which give 33.9 and 28.0 ps. The grade keeps the 941 ps
+its own tree. In run r33 the grade's tree has 58.7 ps of skew at SS and
+48.4 ps at FF, which give 35.3 and 30.2 ps. The grade keeps the 941 ps
 grade's figures, 38 ps at SS and 32 ps at FF, which lie above them, so that
 both grades promise the SoC the same margins. ``make port-hold`` fails if a
 figure lies below half the measured skew plus 6 ps, and the flow's hold

@@ -3,11 +3,13 @@ Run r33: layouts of the framing mends
 
 Stage reached: every release laid out from synthesis with the RTL of
 commit 46ef2e3, which adds the discard mend to the sweep pairing mend of
-commit 643b326, on the working build at eight threads. Releases 1.2 and
-1.3 are signed off with every own check passing. Release 1.0.1's first
-layout missed the static drop on VSS, and its second, from the tree stage
-with its tree buffers moved to the rail stacks, stopped in the ECO stage
-(section Release 1.0.1). Release 1.1's ECO ran on the first layout only.
+commit 643b326, on the working build at eight threads. Every release is
+signed off with every own check passing. Release 1.0.1's first layout
+missed the static drop on VSS. Its second, from the tree stage with its
+tree buffers moved to the rail stacks, first stopped in the ECO stage at a
+pin without access point, and passed once that net was routed again in
+the ECO (section Release 1.0.1). Release 1.1's ECO ran on the first layout
+and then on the second, which is the one signed off.
 
 .. code-block:: text
 
@@ -140,13 +142,65 @@ clean:
 The finish stage then ran, and the drop estimate on its final database,
 with the first layout's sign-off instance power, read 1.99% on VDD and
 2.56% on VSS (the same estimate read the first layout's 2.02% and 3.27%,
-as the sign-off did). Its views and sign-off were not run to the end in
-this run, so release 1.0.1 is not signed off from the current RTL.
+as the sign-off did). The views, the sign-off and the own checks of this
+second layout followed in the next session, on the same working build:
+
+.. code-block:: text
+
+   SIGNOFF PASS phlox_sed: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   setup/func/SS  +40.8 ps   ref_tvalid to g_unit_copy[2].stall_q$_DFF_P_/D
+   hold/func/SS   +29.9 ps   TT +16.8 ps   FF +8.7 ps
+   drop/VDD 1.992 % (at most 3), 13.9 mV at u_report/u_sram/u_macro
+   drop/VSS 2.5296 % (at most 3), 17.7 mV at clkload8 (124.146, 83.16)
+   insertion delay 231.4 ps (limit 350), skew 53.8 ps (limit 80)      SS
+   insertion delay 149.3 ps (limit 350), skew 40.7 ps (limit 80)      FF
+   skew 53.8 ps, derived margin 32.9 ps, specification 38 ps          port hold at SS
+   worst input  path    77.2 ps  rpt_tready -> u_rpt_out/u_gate_occupancy/u_icg/ENA
+   skew 40.7 ps, derived margin 26.3 ps, specification 32 ps          port hold at FF
+   worst input  path    37.2 ps  obs_tdata[38] -> u_obs_in/entry1[38]$_DFF_P_/D
+   scan-sim: PASS    xsim: PASS    check-floorplan: every line PASS
+   PASS vt mix: 9512 of 44828 cells SLVT, 21.2% (at most 35%)
+
+``make views`` judged 2,640 model figures, none optimistic. The LEF and
+the pin order are equal to the committed ones, and the Liberty, SDC and
+port timing files were committed with this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r32 (sweep pairing mend)
+     - r33 (both mends)
+   * - setup WNS at SS
+     - +42.2 ps
+     - +40.8 ps
+   * - hold at SS, TT, FF
+     - +30.1, +16.8, +9.6 ps
+     - +29.9, +16.8, +8.7 ps
+   * - insertion delay / skew at SS
+     - 238.5 / 60.1 ps
+     - 231.4 / 53.8 ps
+   * - static drop VDD, VSS
+     - 1.99%, 2.61%
+     - 1.99%, 2.53%
+   * - cells synthesized, placed
+     - 43,189, 44,866
+     - 43,193, 44,828
+   * - cell area
+     - 6,303.8 um2
+     - 6,306.4 um2
+   * - power on the workload run at TT
+     - 53.9 mW
+     - 54.0 mW
+
+.. image:: r33_units.png
+
+.. image:: r33_routed.png
 
 Release 1.1
 -----------
 
-Release 1.1's ECO ran on the first layout of release 1.0.1, with
+Release 1.1's ECO ran first on the first layout of release 1.0.1, with
 ``eco_function.tcl`` routing again only the M1 to M3 wires within one track
 (36 nm) of a new cell (commit c878792):
 
@@ -157,11 +211,54 @@ Release 1.1's ECO ran on the first layout of release 1.0.1, with
    detailed route: 0 DRC violations left by the router
    after the ECO, OpenRCX, ss setup 36.8 ps (TNS 0.0), hold 29.5 ps (TNS 0.0), ff setup 203.6 ps, hold 9.1 ps
 
+Read back on run r32's release 1.1 (the same 40 new cells on release
+1.0.1's wires), the count near a new cell was 212 with the 0.1 um halo and
+141 with one track.
+
+It then ran on the second layout, the signed-off one, in 1,554 s:
+
+.. code-block:: text
+
+   cones: 40 cells added, 8 removed, 39 nets of the release database touched
+   repair: 0 cells added or resized
+   rerouting 225 nets: 79 new or changed, 142 near a new cell, 4 with a non-default rule
+   detailed route: 0 DRC violations left by the router
+   after the ECO, OpenRCX, ss setup 35.9 ps (TNS 0.0), hold 30.0 ps (TNS 0.0), ff setup 204.7 ps (TNS 0.0), hold 8.7 ps (TNS 0.0)
+   SIGNOFF PASS phlox_sed_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+   goals: cells_added 40 (at most 40), cells_removed 8 (at most 8), nets_rerouted 226 (at most 263)
+   setup/func/SS +38.8 ps; hold +30.0 ps at SS, +16.9 ps at TT, +8.7 ps at FF
+   drop/VDD 1.992 %, drop/VSS 2.5077 % (at most 3)
+   insertion delay 231.3 ps (limit 350), skew 53.8 ps (limit 80)      SS
+   insertion delay 149.0 ps (limit 350), skew 40.7 ps (limit 80)      FF
+   skew 53.8 ps, derived margin 32.9 ps, specification 38 ps          port hold at SS
+   worst input  path    77.5 ps  rpt_tready -> u_rpt_out/u_gate_occupancy/u_icg/ENA
+   skew 40.7 ps, derived margin 26.4 ps, specification 32 ps          port hold at FF
+   worst input  path    38.0 ps  obs_tdata[38] -> u_obs_in/entry1[38]$_DFF_P_/D
+   scan-sim: PASS    xsim: PASS    check-floorplan: every line PASS
+   PASS vt mix: 9527 of 44860 cells SLVT, 21.2% (at most 35%)
+   eco-checks rc 0
+
 The removed cells have the names of run r32, so the [frozen] except list
-stands. Read back on run r32's release 1.1 (the same 40 new cells on
-release 1.0.1's wires), the count near a new cell was 212 with the 0.1 um
-halo and 141 with one track. This layout was not signed off, because its
-release 1.0.1 was not.
+stands. The ECO's LEF and pin order are equal to ``views/``, and its
+Liberty, SDC and port timing files (2,640 figures, none optimistic) were
+committed to ``eco/views/`` with this run. The sign-off counts 226 rerouted nets where the ECO script counts 225;
+with either against the plan's 263, the goal row of run r32 left
+``signoff/pending``, which is now empty.
+
+Lost time. ``make eco-checks`` was first started with ``NUM_CORES=4``.
+The ECO-layout stage's key holds the thread count, so the target began the
+ECO again, into the folder that the sign-off run was reading. It was
+stopped after seven minutes, before it wrote a database (every file of
+``build/eco/flow`` kept its time), and the stage's stamp was written again
+from the eight-thread settings, with which ``eco-final`` read up to date.
+That run overwrote the ECO stage's log, so the ECO lines above come from
+its report ``eco1_figures.txt`` and its time from the stage's
+``eco-layout.seconds``, which the stopped run had not reached. The checks then ran at eight
+threads.
+
+.. image:: r33_eco_units.png
+
+.. image:: r33_eco_routed.png
 
 
 Release 1.3

@@ -5,8 +5,8 @@ One row per flow run that decided something. Timing is at SS with the
 functional SDC, and hold is the worst corner's once the tree is built.
 Hold before the clock tree is with ideal clocks. Each run has its record
 beside this table. ``signoff.csv`` holds the main figures of each
-release, as ``signoff run --record`` wrote them (releases 1.2 and 1.3 from
-run r33), and later sign-off runs are compared with it.
+release, as ``signoff run --record`` wrote them (every release from run
+r33), and later sign-off runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +374,10 @@ run r33), and later sign-off runs are compared with it.
      - 46ef2e3 (discard mend)
      - layouts of both framing mends on the working build: the grade and
        the derivative signed off with every own check passing; release
-       1.0.1's first layout missed the VSS drop (3.27%), its second stopped
-       in the ECO stage at a pin without access point; release 1.1's ECO on
-       the first routed 225 nets
+       1.0.1's first layout missed the VSS drop (3.27%); its second stopped
+       in the ECO stage at a pin without access point, and with that net
+       routed again in the ECO it signed off (+40.8 ps); release 1.1's ECO
+       on it signed off with 226 nets rerouted (goal 263)
      - +31.6
      - 0
      - +9.4

@@ -2,19 +2,19 @@ name,figure,value
 phlox_sed,bench_cycles_per_pair,2112
 phlox_sed,bench_latency_cycles,18
 phlox_sed,bench_sorter_depth,48
-phlox_sed,cell_area_um2,6303.75
+phlox_sed,cell_area_um2,6306.37
 phlox_sed,core_area_um2,27082.6
 phlox_sed,cycles_per_pair_less_depth,2064
 phlox_sed,die_area_um2,28553.5
 phlox_sed,excepted_endpoints,0
 phlox_sed,exceptions,2
-phlox_sed,hold_slack_ns,0.009571
+phlox_sed,hold_slack_ns,0.008653
 phlox_sed,period_ns,0.941
-phlox_sed,power_mw,53.9416
-phlox_sed,setup_slack_ns,0.042173
-phlox_sed,synth_cells,43189
-phlox_sed,timed_endpoints,26327
-phlox_sed,wire_length_um,231723
+phlox_sed,power_mw,53.9818
+phlox_sed,setup_slack_ns,0.040826
+phlox_sed,synth_cells,43193
+phlox_sed,timed_endpoints,26369
+phlox_sed,wire_length_um,231370
 phlox_sed_1125,bench_cycles_per_pair,2112
 phlox_sed_1125,bench_latency_cycles,18
 phlox_sed_1125,bench_sorter_depth,48
@@ -50,16 +50,16 @@ phlox_sed_compact,wire_length_um,245729
 phlox_sed_eco1,bench_cycles_per_pair,2112
 phlox_sed_eco1,bench_latency_cycles,18
 phlox_sed_eco1,bench_sorter_depth,48
-phlox_sed_eco1,cell_area_um2,6306.37
+phlox_sed_eco1,cell_area_um2,6309
 phlox_sed_eco1,core_area_um2,27082.6
 phlox_sed_eco1,cycles_per_pair_less_depth,2064
 phlox_sed_eco1,die_area_um2,28553.5
 phlox_sed_eco1,excepted_endpoints,0
 phlox_sed_eco1,exceptions,2
-phlox_sed_eco1,hold_slack_ns,0.009996
+phlox_sed_eco1,hold_slack_ns,0.008719
 phlox_sed_eco1,period_ns,0.941
-phlox_sed_eco1,power_mw,53.321
-phlox_sed_eco1,setup_slack_ns,0.041993
-phlox_sed_eco1,synth_cells,43224
-phlox_sed_eco1,timed_endpoints,26327
-phlox_sed_eco1,wire_length_um,231881
+phlox_sed_eco1,power_mw,53.362
+phlox_sed_eco1,setup_slack_ns,0.038845
+phlox_sed_eco1,synth_cells,43228
+phlox_sed_eco1,timed_endpoints,26369
+phlox_sed_eco1,wire_length_um,231603

@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 128.4 ps at FF on the final layout.
+# 125.2 ps at FF on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -max 458.4 $spectrum_inputs
-# 0 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -min 128.4 $spectrum_inputs
-# 380 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -max 251.6 [get_ports {obs_tready ref_tready}]
-# 0 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -min -128.4 [get_ports {obs_tready ref_tready}]
+# 330 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -max 455.2 $spectrum_inputs
+# 0 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -min 125.2 $spectrum_inputs
+# 380 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -max 254.8 [get_ports {obs_tready ref_tready}]
+# 0 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -min -125.2 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -max 598.4 [get_ports rpt_tready]
-# 0 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -min 128.4 [get_ports rpt_tready]
-# 500 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -max 371.6 $report_outputs
-# 0 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -min -128.4 $report_outputs
+# 470 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -max 595.2 [get_ports rpt_tready]
+# 0 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -min 125.2 [get_ports rpt_tready]
+# 500 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -max 374.8 $report_outputs
+# 0 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -min -125.2 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -max 598.4 [get_ports rst_n]
-# 0 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -min 128.4 [get_ports rst_n]
+# 470 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -max 595.2 [get_ports rst_n]
+# 0 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -min 125.2 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -max 598.4 [get_ports {scan_in[*]}]
-# 0 + 128.4 mean arrival at FF
-set_input_delay -clock core_clk -min 128.4 [get_ports {scan_in[*]}]
-# 500 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -max 371.6 [get_ports {scan_out[*]}]
-# 0 - 128.4 mean arrival at FF
-set_output_delay -clock core_clk -min -128.4 [get_ports {scan_out[*]}]
+# 470 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -max 595.2 [get_ports {scan_in[*]}]
+# 0 + 125.2 mean arrival at FF
+set_input_delay -clock core_clk -min 125.2 [get_ports {scan_in[*]}]
+# 500 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -max 374.8 [get_ports {scan_out[*]}]
+# 0 - 125.2 mean arrival at FF
+set_output_delay -clock core_clk -min -125.2 [get_ports {scan_out[*]}]

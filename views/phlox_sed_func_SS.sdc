@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 204.4 ps at SS on the final layout.
+# 200.5 ps at SS on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -max 534.4 $spectrum_inputs
-# 0 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -min 204.4 $spectrum_inputs
-# 380 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -max 175.6 [get_ports {obs_tready ref_tready}]
-# 0 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -min -204.4 [get_ports {obs_tready ref_tready}]
+# 330 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -max 530.5 $spectrum_inputs
+# 0 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -min 200.5 $spectrum_inputs
+# 380 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -max 179.5 [get_ports {obs_tready ref_tready}]
+# 0 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -min -200.5 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -max 674.4 [get_ports rpt_tready]
-# 0 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -min 204.4 [get_ports rpt_tready]
-# 500 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -max 295.6 $report_outputs
-# 0 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -min -204.4 $report_outputs
+# 470 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -max 670.5 [get_ports rpt_tready]
+# 0 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -min 200.5 [get_ports rpt_tready]
+# 500 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -max 299.5 $report_outputs
+# 0 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -min -200.5 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -max 674.4 [get_ports rst_n]
-# 0 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -min 204.4 [get_ports rst_n]
+# 470 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -max 670.5 [get_ports rst_n]
+# 0 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -min 200.5 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -max 674.4 [get_ports {scan_in[*]}]
-# 0 + 204.4 mean arrival at SS
-set_input_delay -clock core_clk -min 204.4 [get_ports {scan_in[*]}]
-# 500 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -max 295.6 [get_ports {scan_out[*]}]
-# 0 - 204.4 mean arrival at SS
-set_output_delay -clock core_clk -min -204.4 [get_ports {scan_out[*]}]
+# 470 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -max 670.5 [get_ports {scan_in[*]}]
+# 0 + 200.5 mean arrival at SS
+set_input_delay -clock core_clk -min 200.5 [get_ports {scan_in[*]}]
+# 500 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -max 299.5 [get_ports {scan_out[*]}]
+# 0 - 200.5 mean arrival at SS
+set_output_delay -clock core_clk -min -200.5 [get_ports {scan_out[*]}]

@@ -27,44 +27,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 155.0 ps at TT on the final layout.
+# 151.6 ps at TT on the final layout.
 
 # Spectrum ports
 set spectrum_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast}]
-# 330 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 485.0 $spectrum_inputs
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 $spectrum_inputs
-# 380 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -max 225.0 [get_ports {obs_tready ref_tready}]
-# 0 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -min -155.0 [get_ports {obs_tready ref_tready}]
+# 330 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 481.6 $spectrum_inputs
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 $spectrum_inputs
+# 380 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -max 228.4 [get_ports {obs_tready ref_tready}]
+# 0 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -min -151.6 [get_ports {obs_tready ref_tready}]
 
 # Report port
 set report_outputs [get_ports {rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 470 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 625.0 [get_ports rpt_tready]
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 [get_ports rpt_tready]
-# 500 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -max 345.0 $report_outputs
-# 0 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -min -155.0 $report_outputs
+# 470 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 621.6 [get_ports rpt_tready]
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 [get_ports rpt_tready]
+# 500 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -max 348.4 $report_outputs
+# 0 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -min -151.6 $report_outputs
 
 # Reset comes from a register in the SoC reset controller and gets the same
 # budget as rpt_tready, half the period.
-# 470 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 625.0 [get_ports rst_n]
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 [get_ports rst_n]
+# 470 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 621.6 [get_ports rst_n]
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 [get_ports rst_n]
 
 # Scan data has no function here. It keeps the report port's budgets so
 # that the chain ends stay timed in both modes.
-# 470 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 625.0 [get_ports {scan_in[*]}]
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 [get_ports {scan_in[*]}]
-# 500 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -max 345.0 [get_ports {scan_out[*]}]
-# 0 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -min -155.0 [get_ports {scan_out[*]}]
+# 470 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 621.6 [get_ports {scan_in[*]}]
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 [get_ports {scan_in[*]}]
+# 500 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -max 348.4 [get_ports {scan_out[*]}]
+# 0 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -min -151.6 [get_ports {scan_out[*]}]

@@ -29,28 +29,28 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # PORT BUDGETS
 # Budgets count from the mean arrival of core_clk at the registers,
-# 155.0 ps at TT on the final layout.
+# 151.6 ps at TT on the final layout.
 
 # The tester drives scan_in and strobes scan_out at 100 MHz. Inputs settle
 # within 3 ns of the edge and outputs are strobed 3 ns before the next one.
-# 3000 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 3155.0 [get_ports {scan_in[*]}]
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 [get_ports {scan_in[*]}]
-# 3000 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -max 2845.0 [get_ports {scan_out[*]}]
-# 0 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -min -155.0 [get_ports {scan_out[*]}]
+# 3000 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 3151.6 [get_ports {scan_in[*]}]
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 [get_ports {scan_in[*]}]
+# 3000 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -max 2848.4 [get_ports {scan_out[*]}]
+# 0 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -min -151.6 [get_ports {scan_out[*]}]
 
 # The functional ports are held or ignored by the tester while shifting.
 # They keep the same budgets, so that every port stays constrained.
 set functional_inputs [get_ports {rst_n obs_tdata[*] obs_tvalid obs_tlast obs_tuser ref_tdata[*] ref_tvalid ref_tlast rpt_tready}]
 set functional_outputs [get_ports {obs_tready ref_tready rpt_tdata[*] rpt_tvalid rpt_tlast rpt_tuser}]
-# 3000 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -max 3155.0 $functional_inputs
-# 0 + 155.0 mean arrival at TT
-set_input_delay -clock core_clk -min 155.0 $functional_inputs
-# 3000 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -max 2845.0 $functional_outputs
-# 0 - 155.0 mean arrival at TT
-set_output_delay -clock core_clk -min -155.0 $functional_outputs
+# 3000 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -max 3151.6 $functional_inputs
+# 0 + 151.6 mean arrival at TT
+set_input_delay -clock core_clk -min 151.6 $functional_inputs
+# 3000 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -max 2848.4 $functional_outputs
+# 0 - 151.6 mean arrival at TT
+set_output_delay -clock core_clk -min -151.6 $functional_outputs

@@ -12,29 +12,20 @@ macros, for 1.0625 GHz (941 ps) at SS, in a second speed grade,
 and in a compact derivative, `phlox_sed_compact`, at 941 ps in 80% of the
 area.
 
-![Final block](runs/r19_units.png)
+![Final block](runs/r33_eco_units.png)
 
-The picture shows release 1.1's final database (run r19): the seven SRAM macros in
+The picture shows release 1.1's final database (run r33): the seven SRAM macros in
 a row along the north edge, each unit's cells in its own colour, the
 signal pins on the west, east and south edges, and the M9 supply straps.
 The metal picture of each routed run stays with its run record.
 
 **Status: every release has the RTL that mends the framing rules and the
 RTL's checks in scan shift (section Sweep pairing and the checks in scan
-shift). Run r33 laid it out on the working build at eight threads.
-Releases 1.2 and 1.3 give SIGNOFF PASS with every own check passing, and
-`grade_1125/views/` and `compact/views/` hold their views. Releases 1.0.1
-and 1.1 are not laid out from this RTL yet. Run r33's first layout of
-release 1.0.1 missed the static drop on VSS (3.27% against 3%), so its
-tree buffers now move to the rail stacks after the tree as the grade's do,
-and its second layout stopped in the ECO stage at a pin without access
-point (DRT-1231) on a net that the ECO kept. That net is now routed again
-in the ECO (`ECO_ACCESS_NETS`), and the stage then ended clean, but the
-layout was not finished and signed off in run r33. `views/` and `eco/views/` still
-hold run r32's views, of the RTL before the discard mend, so `make
-signoff` at this commit fails their sign-off on the committed views, and
-release 1.1's rerouted-net goal of run r32 stands in `signoff/pending`. No
-release run from a clean checkout has been made of this RTL.**
+shift). Run r33 laid it out on the working build at eight threads, and
+every release gives SIGNOFF PASS there with every own check passing.
+`views/`, `eco/views/`, `grade_1125/views/` and `compact/views/` hold run
+r33's views, and `signoff/pending` is empty. No release run from a clean
+checkout has been made of this RTL yet.**
 
 Release 1.1 adds the sweep summary's `PEAKS_DROPPED` flag as a functional
 ECO on release 1.0.1's routed database (section Release 1.1). Release 1.0.1
@@ -55,9 +46,8 @@ shift), and give 43,193 cells (43,228 with release 1.1's patches) against
 
 ## Targets and results
 
-Each figure names its release and run. Releases 1.2 and 1.3 come from run
-r33, with the current RTL. Releases 1.0.1 and 1.1 come from run r32, with
-the RTL before the discard mend, whose views are the committed ones.
+Each figure names its release and run. Every release comes from run r33,
+with the current RTL, whose views are the committed ones.
 Release 1.2 is judged against its own limits (888 ps, port budgets of 312,
 359, 452 and 479 ps), and release 1.3 against its own (a die of 184.99 to
 185.01 um by 123.29 to 123.31 um and at most 22,811 um2, port hold margins
@@ -65,29 +55,29 @@ of 40 and 34 ps).
 
 | Target | Limit | Release 1.0.1 | Release 1.1 | Release 1.2 (888 ps) | Release 1.3 (compact) | Source |
 |---|---|---|---|---|---|---|
-| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +42.2 ps at SS | +42.0 ps | +65.7 ps at 888 ps | setup WNS +31.6 ps at SS | r32, r32, r33, r33 |
-| Hold | every corner | +30.1 ps at SS, +16.8 ps at TT, +9.6 ps at FF | +30.1, +16.8, +10.0 ps | +25.8, +15.6, +9.8 ps | +29.9, +16.8, +9.4 ps | r32, r32, r33, r33 |
-| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +89.7 ps at SS, +38.2 ps at FF | +88.5 ps at SS, +36.9 ps at FF | +83.6 ps at SS, +37.9 ps at FF (38 and 32 ps) | +79.1 ps at SS, +39.8 ps at FF (40 and 34 ps) | r32, r32, r33, r33 |
-| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 238.5 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 237.8 / 60.1 ps at SS, 155.9 / 46.2 ps at FF | 255.6 / 58.7 ps at SS, 168.3 / 48.4 ps at FF | 276.6 / 59.7 ps at SS, 172.9 / 38.6 ps at FF | r32, r32, r33, r33, `make clock-report` |
-| Mean clock arrival at the registers | none | 204.4 ps at SS, 155.0 ps at TT, 128.4 ps at FF | 203.4, 154.4, 128.1 ps | 222.6, 167.9, 138.6 ps | 243.3, 184.1, 151.9 ps | r32, r32, r33, r33 |
-| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.5% at the floorplan, 73.4% at the end of the flow | r32, r32, r33, r33, `check_floorplan.tcl` |
-| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r32, r32, r33, r33 |
-| Static IR drop | 3% per rail | 1.99% VDD, 2.61% VSS | 1.99% VDD, 2.61% VSS | 2.11% VDD, 2.77% VSS | 1.19% VDD, 1.06% VSS | r32, r32, r33, r33 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 242.5 ps at FF against 320 | no pin over; worst slew 242.5 ps at FF | no pin over | no pin over | r32, r32, r33, r33 |
-| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r32, r32, r33, r33 |
-| SLVT share | at most 35% of cells | 21.0% | 20.6% | 21.0% | 21.4% | r32, r32, r33, r33, `check_vt.tcl` |
-| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r32, r32, r33, r33 |
-| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r32, r32, r33, r33 |
-| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,866 placed, 6,304 um2, 57.4% of the core; 43,189 synthesized | 44,898 placed, 6,306 um2; 43,224 synthesized | 45,189 placed, 6,329 um2; 43,228 synthesized | 46,774 placed with 455 spare cells, 6,504 um2; 43,228 synthesized | r32, r32, r33, r33 |
-| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r32, r32, r33, r33, `make scan-sim` |
-| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r32, r32, r33, r33, `make xsim` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 100%, 98.8% | 100%, 99.2% (release 1.1's bench) | 100%, 99.2% (release 1.1's bench) | r32, r32, r33, r33 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r32, r32, r33, r33 |
-| Repeatable build | two builds of one commit equal | not shown for run r32's layout; equal at every stage in r17 and in r18 | not shown for run r32's ECO; the clean build of r20 equalled r19's in every database, GDS, SPEF and view | not shown for run r33's layout; the clean build of r23 equalled r22's at every stage | not shown for run r33's layout; the clean build of release run r30 equalled r28's recorded sums at every stage database listed | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
-| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r32) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r32, r32, r33, r33 |
-| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r32, r32, r33, r33, `make views`, `make eco-views` |
-| ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 280 nets rerouted (goals 40, 8, 263: the net count missed, see Open items) | not an ECO | not an ECO | r19 |
-| Power | no limit | 53.9 mW on the workload run at TT (SRAMs 37.5 mW) | 53.3 mW on a workload run six sweeps longer | 56.5 mW on release 1.1's workload run | 56.0 mW on release 1.1's workload run | r32, r32, r33, r33 |
+| Clock | 941 ps at SS (888 ps for release 1.2) | setup WNS +40.8 ps at SS | +38.8 ps | +65.7 ps at 888 ps | setup WNS +31.6 ps at SS | r33, r33, r33, r33 |
+| Hold | every corner | +29.9 ps at SS, +16.8 ps at TT, +8.7 ps at FF | +30.0, +16.9, +8.7 ps | +25.8, +15.6, +9.8 ps | +29.9, +16.8, +9.4 ps | r33, r33, r33, r33 |
+| Port-path hold | 38 ps at SS, 32 ps at FF (specification) | +77.2 ps at SS, +37.2 ps at FF | +77.5 ps at SS, +38.0 ps at FF | +83.6 ps at SS, +37.9 ps at FF (38 and 32 ps) | +79.1 ps at SS, +39.8 ps at FF (40 and 34 ps) | r33, r33, r33, r33 |
+| Insertion delay, skew | 350 ps, 80 ps at SS and FF | 231.4 / 53.8 ps at SS, 149.3 / 40.7 ps at FF | 231.3 / 53.8 ps at SS, 149.0 / 40.7 ps at FF | 255.6 / 58.7 ps at SS, 168.3 / 48.4 ps at FF | 276.6 / 59.7 ps at SS, 172.9 / 38.6 ps at FF | r33, r33, r33, r33, `make clock-report` |
+| Mean clock arrival at the registers | none | 200.5 ps at SS, 151.6 ps at TT, 125.1 ps at FF | 200.2, 151.3, 124.8 ps | 222.6, 167.9, 138.6 ps | 243.3, 184.1, 151.9 ps | r33, r33, r33, r33 |
+| Outline | die at most 28,554 um2, 1.5:1, 54% | die 206.55 x 138.24 um (28,553 um2), core 1.510, 54.0% at the floorplan | unchanged | release 1.0.1's die, held by width and height goals | die 185.00 x 123.30 um (22,810.5 um2, 5,742.5 um2 or 20.1% less than release 1.0.1), 68.5% at the floorplan, 73.4% at the end of the flow | r33, r33, r33, r33, `check_floorplan.tcl` |
+| Layers | M1-M7 signal, M8-M9 power | signals M1-M7; rails and macro pins joined to M9 by via stacks, M8 over the macros only | unchanged | unchanged | signals M1-M7; M9 straps every 2.97 um, M8 over the macros only | r33, r33, r33, r33 |
+| Static IR drop | 3% per rail | 1.99% VDD, 2.53% VSS | 1.99% VDD, 2.51% VSS | 2.11% VDD, 2.77% VSS | 1.19% VDD, 1.06% VSS | r33, r33, r33, r33 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 237.7 ps at SS against 320 | no pin over; worst slew 237.7 ps at SS | no pin over | no pin over | r33, r33, r33, r33 |
+| DRC | no class beyond a stock block's | none, in the default draw | none, in the default draw | none, in the default draw | none, in the default draw | r33, r33, r33, r33 |
+| SLVT share | at most 35% of cells | 21.2% | 21.2% | 21.0% | 21.4% | r33, r33, r33, r33, `check_vt.tcl` |
+| Sustained workload | at most 2,064 cycles per sweep pair plus the sorter depth | 2,112 at depth 48 (2,064 plus 48) on all 20 pairs measured (pairs whose sweeps start with eight beats without a gap), with input gaps on 1.5% of beats and `rpt_tready` low in 2% of cycles | 2,112 | 2,112 | 2,112 | r33, r33, r33, r33 |
+| Latency | at most 20 cycles | 18 | 18 | 18 | 18 | r33, r33, r33, r33 |
+| Cells | about 44,000 placed; synthesized at most 1.5 x 88,000 | 44,828 placed, 6,306 um2, 57.4% of the core; 43,193 synthesized | 44,860 placed, 6,309 um2; 43,228 synthesized | 45,189 placed, 6,329 um2; 43,228 synthesized | 46,774 placed with 455 spare cells, 6,504 um2; 43,228 synthesized | r33, r33, r33, r33 |
+| Scan chains | eight, near-equal | 724 or 725 flops; every chain shifts clean at gate level; scan pins at their committed positions | unchanged | 724 or 725 flops, every chain shifts clean; scan pins at release 1.0.1's positions | 732 or 733 flops with the spare flops, every chain shifts clean; pins in release 1.0.1's order | r33, r33, r33, r33, `make scan-sim` |
+| Known control outputs after reset | no X from an all-X start | none X from edge 5 | none X from edge 5 | none X from edge 5 | none X from edge 5 | r33, r33, r33, r33, `make xsim` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100%, 99.2% | 100%, 99.2% (release 1.1's bench) | 100%, 99.2% (release 1.1's bench) | r33, r33, r33, r33 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (one survivor, see below) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | r33, r33, r33, r33 |
+| Repeatable build | two builds of one commit equal | not shown for run r33's layout; equal at every stage in r17 and in r18 | not shown for run r33's ECO; the clean build of r20 equalled r19's in every database, GDS, SPEF and view | not shown for run r33's layout; the clean build of r23 equalled r22's at every stage | not shown for run r33's layout; the clean build of release run r30 equalled r28's recorded sums at every stage database listed | r17, r18, r20, r23, r29, r30, `tests/compare_builds.sh` |
+| Hand-off views | equal to the ones built | LEF, six Liberty models, six SDC files, the pin order and the port timing table equal to the ones built (run r33) | the same views of the ECO's build equal to `eco/views/`; LEF and pin order equal to release 1.0.1's | views in `grade_1125/views/`; LEF and pin order equal to release 1.0.1's | own views in `compact/views/`; pin order equal to release 1.0.1's (`check_pin_order.py`) | r33, r33, r33, r33 |
+| Timing models | never optimistic against the block | 0 of 2,640 port figures optimistic at SS, TT and FF | 0 of 2,640 | 0 of 2,640 | 0 of 2,640 | r33, r33, r33, r33, `make views`, `make eco-views` |
+| ECO size | the plan's figures as maxima |  | 40 cells added, 8 removed, 226 nets rerouted (goals 40, 8, 263) | not an ECO | not an ECO | r33 |
+| Power | no limit | 54.0 mW on the workload run at TT (SRAMs 37.5 mW) | 53.4 mW on a workload run six sweeps longer | 56.5 mW on release 1.1's workload run | 56.0 mW on release 1.1's workload run | r33, r33, r33, r33 |
 
 The timing, power and drop figures rest on the SRAMs' typical-only views
 (timing derated by 10%), and are estimates to that extent. In the workload
@@ -101,8 +91,8 @@ cycles between two pairs (Phlox-SED interface, Throughput).
 
 ### What release 1.0.1 checked and what it did not
 
-Run r32 judged every group below on the mended layout, in one build, and
-ran the same own checks. The DRC draws, the repeatability and the router
+Run r33 judged every group below on the layout of the current RTL, in
+one build, and ran the same own checks. The DRC draws, the repeatability and the router
 markers below are of the release run r18 of the RTL before the mend. The
 release run judged every group of the sign-off command in both modes:
 the testbench on the RTL and the gate-level netlist, coverage and mutants,
@@ -187,11 +177,11 @@ The change is a functional ECO on the routed final database of release
 The ECO added 40 cells, removed 8 and routed 262 nets again, and `signoff
 run signoff/phlox_sed_eco1.toml` gave SIGNOFF PASS with the layout netlist
 proved equivalent to the patched netlist and the patched RTL (run r19).
-`eco/views/` holds the views of run r32, where the same cone on release
-1.0.1 of the RTL before the discard mend routed 280 nets again, and every
-check passed but that goal. On run r33's first layout of release 1.0.1 the
-ECO, which now routes again only the wires within one track of a new cell,
-routed 225 nets with no marker.
+On run r33's release 1.0.1 the same cone added 40 cells, removed the same
+8 and routed 226 nets again (the plan's goal is 263), since the ECO now
+routes again only the M1 to M3 wires within one track of a new cell, and
+the sign-off gave SIGNOFF PASS with every own check passing. `eco/views/`
+holds that run's views.
 
 The release 1.1 ECO plan and the design review's rows E1 to E11 give the
 plan, its review and the tests. Release 1.1's views are in `eco/views/`
@@ -202,10 +192,11 @@ Release 1.1's sign-off judged the same groups as release 1.0.1's, and the
 frozen table and the ECO's goals besides. The limits of release 1.0.1's
 checks, listed above, hold for it as well. Beyond them:
 
-- DRC: the default draw and two more (`--seed 2` and `--seed 3`) on the
-  ECO's GDS covered 107 of the 294 windows with no violation, and five of
-  the six windows over the new cells; the sixth (x 166.6 to 177.7 um, y
-  98.2 to 109.2 um) was not checked by the deck.
+- DRC: on run r19's GDS the default draw and two more (`--seed 2` and
+  `--seed 3`) covered 107 of the 294 windows with no violation, and five
+  of the six windows over the new cells; the sixth (x 166.6 to 177.7 um, y
+  98.2 to 109.2 um) was not checked by the deck. Run r33's GDS was checked
+  in the default draw only.
 - The new decode got no mutant in the command's draw. The new runs were
   seen to fail on release 1.0.1's RTL and on eight faulty versions of the
   model.
@@ -539,11 +530,12 @@ release 1.0.1's finish and views stages beside it.
 
 ## Open items
 
-`signoff/pending` holds release 1.1's rerouted-net goal of run r32, and
-there is no `tb/pending`. These points are known and left as they are:
+`signoff/pending` is empty, and there is no `tb/pending`. These points
+are known and left as they are:
 
-- Releases 1.0.1 and 1.1 have no signed-off layout of the current RTL
-  (section Status).
+- No release run from a clean checkout has been made of the current RTL,
+  and `tests/compare_builds.sh` has not compared a second build of run
+  r33's layouts (section Status).
 - `ECO_ACCESS_NETS` names a net of release 1.0.1's own build (`net3360`, a
   scan-enable branch whose pin `u_config/low_half[7]$_DFF_P_/SE` had no
   access point while the net kept its wires, run r33). A change before the
@@ -600,10 +592,10 @@ there is no `tb/pending`. These points are known and left as they are:
   `write_timing_model`'s slopes, which leave out the derates, so they are
   estimates there (integration notes, section Port timing of the models).
 - The port hold repair puts two hold buffers ahead of every load of
-  `rpt_tready`. The block's worst setup path is `obs_tvalid` into a stall
-  copy, +42.2 ps at SS (run r32).
-- The static drop on VSS is 2.61% against 3%, at a hold buffer of the mask
-  unit at (126.2, 104.8) um (run r32).
+  `rpt_tready`. The block's worst setup path is `ref_tvalid` into a stall
+  copy, +40.8 ps at SS (run r33).
+- The static drop on VSS is 2.53% against 3%, at the clock tree's dummy
+  load `clkload8` at (124.1, 83.2) um (run r33).
 - The ECO stage keeps an incremental global route, which gave equal
   database files in every run seen but is not shown to repeat by
   construction; the route stage's incremental global route did not (run
