@@ -331,6 +331,6 @@ gave 19 of 20, with the survivor of run r32.
 Not checked
 -----------
 
-- No release run from a clean checkout of these commits, and no
-  ``tests/compare_builds.sh``.
+- This run made no release run. Run r34 is the release run of these
+  layouts, and compares its build with this working build.
 - DRC in the default draw of windows only, on every release.

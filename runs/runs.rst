@@ -385,10 +385,22 @@ r33), and later sign-off runs are compared with it.
      - 0
      - 46,774 placed
      - 6,504.2
+   * - r34
+     - 46ef2e3 (both framing mends), at commit 093dcdc
+     - release run: ``make signoff`` from a clean checkout, the four
+       releases SIGNOFF PASS with the lock compared, 23 of 23 steps;
+       databases equal to run r33's working build
+     - +40.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 44,828 placed
+     - 6,306.4
 
 Timing of r21 to r23 is at 888 ps with the grade's SDC. Run r30's figures
 are release 1.3's. Run r31's timing is after the tree, for release 1.0.1.
-Run r32's figures are release 1.2's, at 888 ps. Run r33's are release 1.3's. Run r24's timing
+Run r32's figures are release 1.2's, at 888 ps. Run r33's are release 1.3's, and run r34's release 1.0.1's. Run r24's timing
 is after the tree, and its cells and cell area are from placement; C's
 equal B's.
 
